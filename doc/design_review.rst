@@ -1,0 +1,170 @@
+NAT event logging engine design review
+======================================
+
+The plan was reviewed in two rounds by reviewers who had no part in it. Each
+finding was shown with a failing case and fixed in the specification, and none
+relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
+S6 from the second, which checked the fixed plan. A covering test named as a
+word is a testbench run (``+test=NAME``). The status column is filled in when
+the covering run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The scanner guard ignored an update whose write landed on the same edge
+       as the scanner's read. The scanner expired the entry from stale data,
+       losing the event's counts or exporting an evicted occupant twice.
+     - high
+     - The guard covers every logged event whose write lands at or after the
+       scanner's read edge, through a third history stage that holds only the
+       slot.
+     - scanner, at ``FWD_DEPTH`` 4, 6 and 8 with ``FLUSH`` set in traffic
+     - not run
+   * - R2
+     - Reset did not clear the table. Random valid bits after power-up were
+       evicted or expired as records with random keys, and the merge decision
+       was unknown in four-state simulation.
+     - high
+     - While the core reset is asserted a row counter clears the valid bit of
+       every row in 128 cycles. The core reset lasts at least 160 cycles.
+     - resets
+     - not run
+   * - R3
+     - A node busy with a four-phase access lost the requests that arrived
+       meanwhile, and a node whose core was in reset did not answer.
+     - high
+     - Every request is replaced by a response: data, ok, or retry when the
+       node is busy or its core is in reset. The master keeps one access
+       outstanding per node.
+     - ring
+     - not run
+   * - R4
+     - Packets were framed by position only. A header lost at the end of a
+       ring reset made its data word a header, which could write any register
+       of another copy.
+     - high
+     - A start-of-packet bit frames every packet and a data word without its
+       header is dropped. A ring reset clears the node number, and an
+       unnumbered node only forwards.
+     - ring, resets
+     - not run
+   * - R5
+     - A template rewrite spans many messages, so a template set went out with
+       old and new words mixed. A tick-size change made every stored tick
+       wrong and expired most entries at the next sweep.
+     - medium
+     - Template words and message limits are shadowed and applied together at
+       a message boundary after a commit. ``TICK_SHIFT`` and ``HASH_SEED`` are
+       refused unless logging is off and the table is empty.
+     - messages, ring
+     - not run
+   * - R6
+     - A template set inside a data message moved the data set header beyond
+       the held first word. A message closed by age then carried a wrong set
+       length.
+     - high
+     - Templates go in template-only messages. Records in a data message
+       always start at byte 20, a fixed 20-byte rotation.
+     - messages
+     - not run
+   * - R7
+     - The forwarding select for the update two events ahead could not be
+       registered, because that update's side is decided one cycle before. Two
+       keys sharing a slot could be inserted twice or lose a delete.
+     - high
+     - Distances 3 to ``FWD_DEPTH`` use a registered one-hot select. A 2:1
+       override per side takes the MRG register at distance 2 when its slot
+       match and side agree.
+     - forwarding, at every distance from 1 to ``FWD_DEPTH`` + 1
+     - not run
+   * - R8
+     - With one eviction per event the packer needed 47 writes for 46 records
+       but had one write a cycle. The 4-deep queue overflowed with the buffer
+       nearly empty, and the scanner could not expire anything.
+     - high
+     - The held first word and the last word are written in one cycle at a
+       close, and the writer gets priority while it has a backlog (revised by
+       S2 and S3).
+     - saturate
+     - not run
+   * - R9
+     - A clock trunk fed from the west end alone spread its tap arrivals by
+       85 ps or more, beyond the 80 ps skew allowed between the west and east
+       port registers.
+     - high
+     - The trunk runs on M6 to the middle of the die and branches in a
+       balanced M6 and M7 tree. Skew is reported over the registers and with
+       the macro clock pins.
+     - clock skew script and sign-off port skew on the final layout (not run
+       yet)
+     - not run
+   * - R10
+     - Every message adds 20 header bytes, so the export cannot carry one
+       record a cycle. A 1,492-byte message carries 46 records in 47 beats.
+     - medium
+     - The specification states the ceiling of 0.979 records a cycle and
+       reads one record a cycle as the peak. The saturated run is held to
+       0.95.
+     - saturate, workload
+     - not run
+   * - S1
+     - Two bindings of one subscriber with different outside addresses hit the
+       same entry. Their counts merged and one outside address was lost from
+       the log.
+     - high
+     - The outside address joins the hit compare (80-bit tag), while the hash
+       stays on the 48-bit key.
+     - outside_address
+     - not run
+   * - S2
+     - Under sustained evictions the queue always held a backlog, so the
+       writer took both spill RAMs in each cycle and the drain could not read. The
+       buffer filled and records were dropped.
+     - high
+     - The writer has priority only with a backlog or a pending close, and
+       each side uses the RAM that the other does not need.
+     - saturate, buffer_full
+     - not run
+   * - S3
+     - While the packer wrote a template message, records overflowed the
+       record queue although the buffer had room, and the lost records were
+       not counted.
+     - high
+     - The queue is 8 deep, the packer takes two records a cycle to catch up,
+       and every lost record is counted in dropped records.
+     - messages, saturate
+     - not run
+   * - S4
+     - A slot can be closed and reopened more than once within one tick, so
+       side, index and first-seen tick in a ticket did not identify one record.
+     - medium
+     - A 12-bit serial number of opened entries is kept in the entry and
+       carried in the ticket and the record. The entry was rebudgeted with
+       12-bit ticks to make room.
+     - workload, saturate
+     - not run
+   * - S5
+     - A message limit larger than the spill buffer meant that an open message
+       could not be completed, and export stopped.
+     - high
+     - ``MAX_RECORDS`` is limited to 1 to 255 (a message is at most 256 words,
+       half the buffer) and ``TMPL_WORDS`` to 0 to 32. The ring refuses other
+       values.
+     - messages, ring
+     - not run
+   * - S6
+     - While expiry waited for a full buffer, entry ages kept growing and
+       wrapped, so old entries looked young and carried wrong ticks.
+     - high
+     - The scanner marks an entry overdue at age 2048. An overdue entry never
+       matches, is evicted first, and its record is flagged saturated.
+     - buffer_full, scanner
+     - not run

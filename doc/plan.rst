@@ -1,0 +1,676 @@
+NAT event logging engine specification
+======================================
+
+Design
+------
+
+The NAT event logging engine (``nel``) takes one binding event per core cycle
+from the NAT pipeline on its west edge and cannot stall it. Every event leaves
+the east edge 8 cycles later, unchanged, with a 32-bit log ticket for the HA
+sync block. Create and delete events are coalesced per binding in a two-way
+d-left table of 512 entries held in eight 128x64 register-file macros. A
+read-modify-write pipeline merges each event into its matching entry, a free
+slot or the older of its two candidates, and forwards the updates still in
+flight for back-to-back events of one binding. An aging scanner
+uses the read ports that events leave free to expire idle and long-lived
+entries. Closed entries become 32-byte records, which a packer writes as IPFIX
+messages into a 16 KB spill buffer of two 256x256 single-port macros. The
+buffer drains on a 256-bit AXI4-Stream port. A register ring on its own 200 MHz
+clock configures the block and reads its counters. The chip has four NAT
+pipelines with one copy of ``nel`` each, and the four copies share one ring.
+
+The block is one flat level, top module ``nel``, with the parameter
+``FWD_DEPTH`` (planned 6, accepted 4 to 8). Ports, registers and their timing
+are given in the interface specification.
+
+Formats
+-------
+
+Event
+~~~~~
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+127:126    kind: 2'b01 create, 2'b10 delete, 2'b00 and 2'b11 other
+125:120    reserved, passed through and ignored
+119:112    protocol
+111:96     VRF
+95:64      inside address
+63:48      inside port
+47:16      outside address
+15:0       outside port
+=========  ==============================================================
+
+A logged event is a create or a delete that arrives while ``ENABLE`` is 1.
+Every other event passes through with ticket code 3 and leaves the table
+untouched.
+
+The key is ``{VRF, inside address}`` (``ev[111:64]``, 48 bits) and is the only
+input of the hashes. The match tag is ``{VRF, inside address, outside
+address}`` (``{ev[111:64], ev[47:16]}``, 80 bits) and is what a hit compares.
+Two bindings of one subscriber with different outside addresses therefore
+share their two candidate slots but do not merge.
+
+Tick
+~~~~
+
+Times in the table are 12-bit ticks taken from the time base ``tb_time``
+(32.32 fixed-point seconds). In every cycle ``now = tb_time[p+11:p]`` with
+``p = TICK_SHIFT`` (16 to 40, default 28, which gives a tick of 2^-4 s). An age
+is the modular difference ``(now - field) mod 4096``. The idle age uses the
+last-seen tick and the active age the first-seen tick. Timeouts are 1 to 2047
+ticks, and an age of 2048 or more marks an entry overdue (section Aging
+scanner).
+
+Table entry
+~~~~~~~~~~~
+
+An entry is 128 bits, stored as half 1 (bits 127:64) and half 0 (bits 63:0)
+in two macros.
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+127        valid
+126        overdue, set only by the scanner
+125:110    VRF
+109:78     inside address
+77:46      outside address
+45:34      first-seen tick
+33:22      last-seen tick
+21:10      serial
+9:5        create count
+4:0        delete count
+=========  ==============================================================
+
+The serial is the value of a 12-bit counter of opened entries. The counter is
+reset to 0, copied into every entry that is opened and then incremented. Side,
+index and serial identify an entry among any 4,096 consecutively opened
+entries, and with the first-seen tick they let the HA sync block match a
+ticket to its record.
+
+Ticket
+~~~~~~
+
+=========  ==============================================================
+Bits       Field
+=========  ==============================================================
+31:30      code: 0 merged, 1 inserted in a free slot, 2 inserted with a
+           record of the previous occupant, 3 not logged
+29         side
+28:21      index
+20:9       serial of the entry after the event
+8:0        first-seen tick of the entry after the event, low 9 bits
+=========  ==============================================================
+
+For code 3 every other bit is 0.
+
+Record
+~~~~~~
+
+A record is 32 bytes. Byte 0 is sent first, and every field is big-endian as
+in IPFIX. On the internal 256-bit record bus byte ``i`` is at bits
+``[8i+7:8i]``, the same order as on the export stream.
+
+=========  ==============================================================
+Bytes      Field
+=========  ==============================================================
+0..7       close time, the ``tb_time`` of the slot that closed the entry
+8..9       VRF
+10..13     inside address
+14..17     outside address
+18..19     first-seen tick, zero-extended
+20..21     last-seen tick, zero-extended
+22         create count
+23         delete count
+24         close reason: 1 idle, 2 active, 3 evicted, 4 count, 5 flush
+25         flags: bit 7 side, bit 0 saturated
+26         index
+27..28     serial, zero-extended
+29         ``TICK_SHIFT`` at the close
+30..31     zero
+=========  ==============================================================
+
+The saturated flag is set when the entry was overdue at its close. Its ticks
+may then have wrapped.
+
+Hashes and table
+----------------
+
+Each side ``s`` has its own H3 hash of the 48-bit key, 8 bits wide::
+
+    h_s     = seed_s XOR (XOR of Q_s[i] over every i in 0..47 with key[i] = 1)
+    Q_s[i]  = bits [31:24] of ((i + 1) * C_s mod 2^32)
+    C_0     = 32'h9E3779B1
+    C_1     = 32'h85EBCA77
+    seed_0  = HASH_SEED[7:0]
+    seed_1  = HASH_SEED[15:8]
+
+With fixed constants each hash bit is an XOR tree over the key bits whose
+``Q_s[i]`` has that bit set.
+
+The index ``x = h_s`` selects bank ``x[0]`` and row ``x[7:1]`` of side ``s``.
+Each side has 2 banks of 128 rows, and each bank is a pair of
+``fakeregfile_128x64`` macros (one per half) that share one row address.
+Macro ``(s, b, h)`` holds half ``h`` of the entries of side ``s`` with
+``x[0] = b``. Every macro has one read port and one write port. An event reads
+one bank on each side, which leaves the other bank of each side free for the
+scanner. With the two spill buffer macros the block holds ten macros.
+
+Pipeline
+--------
+
+The edges count from the capture of event ``n`` in the west port registers at
+edge ``n``. ``K = FWD_DEPTH - 4`` is the number of write stages.
+
+==============  =========  ==========================  ======================  ==========================================
+Edge            Stage      Registers                   Placed                  Work
+==============  =========  ==========================  ======================  ==========================================
+n               IN         west port registers         west edge               capture ``ev_i_*`` and ``tb_time``
+n+1             HSH        read address per bank,      bank pin channels       two hashes, bank decode, slot and tag
+                           slot and tag equalities                             equalities against the events ahead
+n+2             MEM        inside the macros           table rows              read address sampled
+n+3             RD         read data per bank          bank pin channels       only the banks that were read load
+n+4             FWD        entry per side, 2 x 128     spine                   bank select, newest update from the window
+n+5             MRG        update, record, ticket      spine                   merge rule, one-cycle loop
+n+6 .. n+5+K    WR1..WRK   write data and slot         spine, then channels    carry the write to the macro rows
+n+6+K           (write)    inside the macros           table rows              write sampled
+n+8             EAST       pass-through registers      east edge               ``ev_o_*``
+==============  =========  ==========================  ======================  ==========================================
+
+The event itself travels from IN to EAST through 8 clock-gated stages along
+the spine. The ticket joins it at MRG. Behind the write two history stages
+(H1, H2) hold each update for two more edges, and a third (H3) holds only
+side, index and valid for the scanner guard.
+
+The macro read data arrive 218 ps after the edge. This figure comes from the
+typical-only macro model and is an estimate. The RD registers are placed at
+the macro pins, and the two 128-bit selects at FWD start from registers. Events leave at edge
+``n+8`` for every ``FWD_DEPTH``, while the table write lands between
+``n+6`` and ``n+10``.
+
+Forwarding window
+~~~~~~~~~~~~~~~~~
+
+Event ``n`` reads its two slots at edge ``n+2`` and its update is written at
+edge ``n+6+K``. Event ``n+d`` reads at edge ``n+d+2`` and gets the old entry
+when ``d+2 <= 6+K``, since a read and a write of one row on one edge return
+the old word. The window therefore spans ``d = 1`` to ``4+K``, which gives the
+rule ``FWD_DEPTH = K + 4``. Elaboration rejects any ``FWD_DEPTH`` outside 4
+to 8. Each depth runs at one event a cycle with the same 8-cycle latency.
+
+The window is filled from three sources, and the newest matching update wins:
+
+* distance 1 by the MRG loop, which merges against the update register of the
+  event just ahead,
+* distance 2 by a 2:1 override per side at FWD, which takes the MRG register
+  when its precomputed slot match and its side bit agree (its side is decided
+  only in the cycle before),
+* distances 3 to ``FWD_DEPTH`` by a registered one-hot select over WR1..WRK,
+  H1 and H2 (``FWD_DEPTH - 2`` sources), fanned out to 128 bits by a buffer
+  tree ahead of AND-OR selects.
+
+The slot and tag matches are precomputed at HSH, where both hashes are known.
+Because each update writes the tag of its event, the MRG loop holds no
+full-width compare. It is a 2:1 select per side, the merge decision and the
+entry and record build. The scanner's writes travel the same path and the same
+window as event updates.
+
+Merge rule
+~~~~~~~~~~
+
+The pipeline must give the same result as processing the events one at a time
+in arrival order. For a logged event let ``E_s`` be the entry at ``(s, h_s)``
+and ``match_s = E_s.valid & !E_s.overdue & (E_s.tag == event tag)``.
+
+1. Hit. If ``match_0``, side 0 is chosen, else side 1 if ``match_1``. The
+   entry takes ``last = now`` and adds 1 to the create or the delete count.
+   The ticket code is 0.
+2. Free slot. Otherwise side 0 is chosen if ``E_0`` is not valid, else side 1
+   if ``E_1`` is not valid. A new entry is opened there with code 1.
+3. Eviction. Otherwise the victim is side 0 if ``E_0`` is overdue, else side 1
+   if ``E_1`` is overdue, else the side with the larger idle age (side 0 on a
+   tie). The victim is closed with reason evicted and the saturated flag equal
+   to its overdue bit, and a new entry is opened in its place with code 2.
+
+A hit that would add 1 to a count already at 31 is a count rollover. The entry is closed with
+reason count, and a new entry holding this event is opened in the same slot
+with a new serial and code 2.
+
+A new entry has valid 1, overdue 0, the event's tag, ``first = last = now``,
+the current serial, a create count of 1 for a create (else 0) and a delete
+count of 1 for a delete (else 0).
+
+Aging scanner
+-------------
+
+Every core cycle is a pipeline slot, whether or not an event arrives. A 9-bit
+pointer walks the 512 slots (side ``ptr[8]``, index ``ptr[7:0]``). In slot
+``t`` the scanner reads its slot unless the logged event of slot ``t`` reads
+the same bank (``h_side[0] == index[0]``). Each read advances the pointer by
+one. The decision is taken at MRG, after the event of the same slot.
+
+The scanner rests at slot 0 from the core reset until the first logged event,
+and starts in that event's slot. The table cannot hold an entry before then,
+and the rule fixes the pointer for the reference model and the testbench. From
+then on it runs in every slot, with logging enabled or not, because ``FLUSH``
+must empty the table while logging is disabled. Each decision is one of:
+
+1. Guard. No action is taken if a logged event of slots ``t-FWD_DEPTH`` to
+   ``t-1`` wrote the same side and index. These are the events whose writes
+   land at or after the scanner's read edge. The event wins, and the scanner
+   sees the slot again in its next sweep.
+2. Expiry. A valid entry is expired if ``FLUSH`` is set, or it is overdue, or
+   its idle age is at least ``IDLE_TIMEOUT``, or its active age is at least
+   ``ACTIVE_TIMEOUT``, and the record queue has room for two records
+   (``rq_room2``). The valid bit is cleared and a record is sent with reason
+   flush if ``FLUSH`` is set, else idle if the entry is overdue or idle, else
+   active. The saturated flag equals the overdue bit.
+3. Overdue. Otherwise a valid entry that is not overdue and whose idle age is
+   at least 2048 is marked overdue.
+
+``now`` is the tick of the ``tb_time`` captured in slot ``t``.
+
+Under full load about half the slots conflict and a sweep takes about 1 us.
+With no events it takes 512 ns. The smallest tick (``TICK_SHIFT`` = 16) is about
+15 us. Each entry is therefore visited at each tick value and is marked
+overdue when its age first reaches 2048, well before the age wraps at 4096.
+This matters while expiry waits for a full buffer. An overdue entry never
+matches an event, is the first choice as a victim, and its record carries the
+saturated flag.
+
+The scanner writes to a bank that the event of its slot does not read, and
+the two writes use different ports.
+
+Export
+------
+
+Record queue
+~~~~~~~~~~~~
+
+The record queue holds 8 records. In each cycle it takes at most one eviction
+or count record from MRG and then one expiry record from the scanner. An
+eviction or count record that finds the queue full is dropped and counted as
+a dropped record. The scanner expires only when ``rq_room2`` is 1, that is,
+when the registered occupancy is at most 6. Expiry records are not lost.
+
+Messages
+~~~~~~~~
+
+The packer takes up to two records a cycle from the queue and catches up
+after a template message or a close. A data message with ``n`` records has
+this layout:
+
+==================  ==========================================================
+Bytes               Field
+==================  ==========================================================
+0..1                version, 16'h000a
+2..3                length, 20 + 32n
+4..7                export time, ``tb_time[63:32]`` at the close
+8..11               sequence number, data records in all earlier data
+                    messages since the core reset, mod 2^32
+12..15              observation domain, ``OBS_DOMAIN``
+16..17              set id, ``DATA_SET_ID``
+18..19              set length, 4 + 32n
+20+32k..51+32k      record k
+==================  ==========================================================
+
+The message occupies ``n+1`` words of 32 bytes. Word 0 carries the headers and
+the first 12 bytes of record 0. Word ``k+1`` carries the last 20 bytes of
+record ``k`` in its bytes 0 to 19 and the first 12 bytes of record ``k+1`` in
+bytes 20 to 31, a fixed 20-byte rotation. Bytes beyond the length are zero.
+
+A data message opens with its first record. It closes when it holds
+``MAX_RECORDS`` records, or when ``MAX_AGE`` is not 0 and ``256 * MAX_AGE``
+core cycles have passed since its first record. Word 0 is held in a register
+and written at the close, in the same cycle as the last word.
+
+A template message is a 16-byte message header followed by ``TMPL_WORDS``
+words of 32 bits, and its length is ``16 + 4 * TMPL_WORDS``. Word ``j`` is
+placed at bytes ``16+4j`` to ``19+4j``, most significant byte first. The words
+are sent as written, so they must contain the template set header and the
+field specifiers. The sequence number is the count of data records exported so
+far, and the export time is ``tb_time[63:32]`` when the message starts.
+
+A template message is due when ``TMPL_WORDS`` is not 0 and one of these holds:
+
+* none has been sent since the core reset, since ``ENABLE`` was set, or since
+  the last applied commit,
+* ``TMPL_INTERVAL_MSGS`` is not 0 and that many data messages have closed
+  since the last template,
+* ``TMPL_INTERVAL_SEC`` is not 0 and ``tb_time[63:32]`` has advanced that many
+  seconds since the last template.
+
+It is written at the next message boundary, not inside a data message, and
+ahead of the next data message. Each message starts on a word boundary.
+
+Spill buffer and drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spill buffer is a circular buffer of 512 words in two
+``fakeram7_256x256`` macros, with even word addresses in RAM 0 and odd ones in
+RAM 1. Each RAM does one access a cycle. The writer has priority when the
+record queue holds two or more records or a close or a template message is
+pending. Otherwise the reader has priority. In either case the other side gets
+the other RAM if it needs it. A write and a read proceed in the same cycle
+whenever they fall in different RAMs.
+
+The buffer is full when there is no room for the next word. The packer then stops taking records, the queue fills, expiry
+waits and evictions drop their records.
+
+``MAX_RECORDS`` is limited to 255. A message is then at most 256 words, half
+the buffer, and an open message can always be completed once the drain has
+emptied the messages before it.
+
+The drain reads only committed messages, that is, closed and fully written,
+in order, one 32-byte beat a cycle. It forms ``exp_tkeep`` and ``exp_tlast``
+from the length field in word 0. Its output is a skid buffer, the only logic
+that ``exp_tready`` drives.
+
+Export ceiling
+~~~~~~~~~~~~~~
+
+A data message of ``n`` records takes ``n+1`` beats, which limits the export
+rate to ``n / (n+1)`` records a cycle. At the default ``MAX_RECORDS`` of 46 the
+message is 1,492 bytes in 47 beats and the ceiling is 46/47 = 0.979 records a
+cycle. With templates enabled every ``M = TMPL_INTERVAL_MSGS`` data messages
+add ``T = ceil((16 + 4 * TMPL_WORDS) / 32)`` beats, and the ceiling becomes
+``n * M / ((n+1) * M + T)``. One record a cycle is the peak rate. The
+saturated testbench run measures the sustained rate against a sign-off goal of
+0.95 records a cycle.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+A ring word is ``vld``, ``sop`` and 32 data bits. A packet is a header word
+(``sop`` = 1) followed in the next cycle by one data word (``sop`` = 0).
+
+=========  ==============================================================
+Bits       Header field
+=========  ==============================================================
+31:28      node number
+27:26      kind: 0 read, 1 write, 2 response, 3 enumerate
+25:24      status of a response: 0 ok, 1 retry, 2 and 3 reserved
+23:16      tag, returned unchanged in the response
+15:0       byte address, word aligned
+=========  ==============================================================
+
+A node does not send status 2 or 3. A write whose value the core refuses is
+answered ok and reported in ``STATUS[2]``, because the range check is done in
+the core domain.
+
+Access protocol
+~~~~~~~~~~~~~~~
+
+After a ring reset the master enumerates the ring with a packet of kind 3
+whose data word is ``N``. Every node takes ``N[3:0]`` as its number and
+forwards the packet with data ``N+1``. A master that sends 0 sees 4 return.
+Until it is numbered a node forwards every other packet unchanged and answers
+nothing.
+
+A read or write whose node field equals the node's number is replaced in place
+by a response packet (kind 2, same node, tag and address) with a status and a
+data word, which is the read data or 0.
+
+* A write is answered ok and runs to the core. The node stays busy until the
+  handshake completes.
+* A read is answered retry and starts. When it completes the node holds the
+  data. The next read request for the same address is answered ok with the
+  data, which is given out once. Any other request discards held data and is
+  handled as new.
+
+The master keeps at most one access outstanding per node and repeats a request
+that was answered retry. A node that is busy or whose core is in reset answers
+retry and does nothing (interface specification, section Requests that meet).
+
+Packets for other nodes and responses pass through unchanged. A data word that
+does not directly follow a header is dropped and an idle word is sent in its
+place. A header that is not followed by its data word is dropped and nothing
+is done.
+
+An access crosses to the core through a four-phase request and acknowledge,
+each through a two-flop synchronizer, with address, data and the write flag
+held stable while the request is high. An access takes about 6 ring cycles.
+Configuration, status and counters live in the core domain.
+
+Resets
+------
+
+================  ==================  ======================  ==========================================
+Reset             Synchronized        Minimum length          Clears
+================  ==================  ======================  ==========================================
+``rst_n``         in ``clk``          160 ``clk`` cycles      the table, every register, the counters,
+                                                              the serial counter and scanner pointer,
+                                                              the record queue, the packer and sequence
+                                                              number, the spill pointers, the drain and
+                                                              the pass-through stages
+``ring_rst_n``    in ``ring_clk``     8 ``ring_clk`` cycles   the node number, the node state and held
+                                                              read data, the ring side of the handshake
+================  ==================  ======================  ==========================================
+
+Each reset is asynchronous at its pin, passes a two-flop synchronizer in its
+own domain and is synchronous inside, because the ASAP7 scan flops have no
+asynchronous reset. ``test_mode`` = 1 holds both synchronized resets inactive.
+
+While the synchronized core reset is asserted, a 7-bit row counter clears the
+valid bit of every row in 128 cycles. It writes all four banks in parallel
+and uses the write mask to change only the valid bit. Open entries are discarded without
+records, and messages left in the spill buffer are discarded. The minimum of
+160 cycles is the 2-cycle synchronizer, the 128-cycle clear, 15 cycles (three
+ring cycles) for the ring domain to see the core in reset, and 15 cycles of
+margin. A shorter core reset can leave rows uncleared.
+
+The ring reset leaves the core domain alone. Configuration, counters and
+traffic continue. The minimum of 8 ring cycles is 2 for the synchronizer,
+about 1 for the core side to see the request fall and drop its acknowledge,
+3 for the acknowledge to return through its synchronizer, and 2 of margin.
+
+A ring access that either reset cuts is done fully or not at all. The core
+performs a read or write in the one core cycle in which it sees the request,
+so a core reset either comes before that cycle and nothing is done, or after
+it, and the register then returns to its reset value with all the others. A
+ring reset drops the request, and an access that the core has already started
+completes in the core domain while its response is lost. After either reset
+the master repeats the access.
+
+Clocks and modes
+----------------
+
+==============  ==========  ==========  ===========================================
+Clock           ``func``    ``shift``   Drives
+==============  ==========  ==========  ===========================================
+``clk``         1.0 GHz     100 MHz     everything but the ring node
+``ring_clk``    200 MHz     100 MHz     ring node and the ring side of the handshake
+==============  ==========  ==========  ===========================================
+
+The clocks are asynchronous to each other. The SDC clock names equal the port
+names. Three signals cross between them, each through ``nel_sync``: the
+access request into the core, the acknowledge into the ring domain, and the
+core reset status into the ring domain. Address, write data and read data
+cross as buses that are held stable while the handshake qualifies them. In ``func`` both ``scan_en`` and
+``test_mode`` are 0. In ``shift`` both are 1.
+
+Clock gating
+~~~~~~~~~~~~
+
+``nel_clock_gate`` wraps the ASAP7 integrated clock gate (``ICGx1``, pins ENA,
+SE, CLK and GCLK), with SE driven by ``scan_en | test_mode``. Gates are placed
+on the pass-through stages, the window history, the per-bank read-data
+registers, the record queue and the packer staging registers.
+
+Scan
+~~~~
+
+The flow swaps in mux-D scan flops and stitches 8 chains after the floorplan.
+Chains 0 to 6 are in ``clk`` and chain 7 is in ``ring_clk``. Chains are
+balanced within a domain, never mix domains and never end on the first stage
+of a synchronizer. ``scan_in`` and ``scan_out`` are on the west edge, and
+``scan_out`` is tied to 0 in the RTL.
+
+Size and floorplan
+------------------
+
+Size
+~~~~
+
+The flop count is estimated per unit at ``FWD_DEPTH`` = 6.
+
+==================================================  ========
+Unit                                                Flops
+==================================================  ========
+west ports, HSH registers, time pipeline            550
+pass-through stages and ticket                      1,150
+RD, FWD, MRG, write stages and history              2,050
+record queue (8 records, constant bytes removed)    1,900
+packer, spill buffers, drain skid buffer            2,500
+registers (template words active and shadow)        2,350
+counters, ring node, handshake                      900
+total                                               11,400
+==================================================  ========
+
+With about 22,000 logic cells (0.09 um2 on average) and the flops at
+0.29 um2, the synthesized cell area is about 5,300 um2 in 33,000 cells. Each
+``FWD_DEPTH`` step moves it by about 500 cells. Repair, hold buffers on the
+1,684 macro inputs, the clock tree and tap cells bring the placed count to
+about 45,000 to 50,000.
+
+Outline
+~~~~~~~
+
+The outline is a 2:1 rectangle with a starting utilization of 53%, counting
+cells and macros. With a cell area ``A`` the core area is
+``(A + 7,833 um2) / 0.53``, where 7,833 um2 is eight 8.36 x 33.6 um table
+macros and two 33.25 x 84.0 um buffer macros. The first proposal is about
+216 x 108 um, from an early estimate of ``A`` = 4,530 um2. The flop count
+above gives about 5,300 um2 and 223 x 111 um. The outline is fixed at RTL
+freeze from the synthesized area with the same formula.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+All macro signal pins are on the macro's west edge on M4, and M1 to M4 are
+blocked over the macro. Macros face each other in pairs (MY on the west, R0 on
+the east) across one pin channel, into which both pin edges open.
+Positions below are for the 216 x 108 um proposal, measured from the west
+edge.
+
+=========================  ==================  ============================================
+Macros                     x (um)              Placement
+=========================  ==================  ============================================
+side 1, bank 0 pair        16 to 48            flush with the north edge, 15 um channel
+side 1, bank 1 pair        62 to 94            flush with the north edge, 15 um channel
+side 0, bank 0 pair        16 to 48            flush with the south edge, 15 um channel
+side 0, bank 1 pair        62 to 94            flush with the south edge, 15 um channel
+spill RAM 0 and RAM 1      114 to 202          flush with the south edge, 21 um channel
+=========================  ==================  ============================================
+
+The bank channels hold each bank's address, read-data and write registers and
+their hold buffers. The spine between the table rows is about 40 um high and
+holds FWD, MRG, the scanner and the record queue. The packer sits between the
+table and the spill macros, and the spill channel holds the spill write and
+read registers. The drain output registers and the pass-through registers
+stand in a column at least 14 um wide at the east edge, which the export data
+reach over RAM 1 on M5 to M7 with a register at each end. The ring node sits
+above the spill macros near the north edge.
+
+The standard-cell rows beside a macro are either 0 or at least 14 um wide, so
+every row segment gets tap cells.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+=======  ======  ==========  ==================================================
+Edge     Pins    Layers      Signals
+=======  ======  ==========  ==================================================
+west     213     M4, M6      events, time base, ``clk``, ``rst_n``, scan
+east     452     M4, M6      pass-through and export, over the full edge
+north    70      M5          ring, ``ring_clk``, ``ring_rst_n``, east of the
+                             side-1 table row
+=======  ======  ==========  ==================================================
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+----------
+
+The core clock enters on the west edge and runs on M6 to the middle of the
+die. From there a balanced tree of equal-length branches (M6 horizontal, M7
+vertical) reaches leaf buffers placed about every 30 um, roughly 7 by 4 over
+the die, and CTS builds only the leaf level below them. A trunk fed from the
+west end alone spreads its tap arrivals by 85 ps or more from west to east,
+which would use up the skew target between the west and east port
+registers.
+
+Branches cross the 33.6 um table rows over the macros but not the 84 um spill
+macros. They run in the spill channel and beside the macros instead. Repeaters
+are spaced so that every trunk net meets the clock transition limit at SS.
+The expected insertion delay is 270 to 300 ps.
+
+Macro clock pins may be taken one level above the register leaves, about
+30 ps early, to cut the hold buffers on the macro inputs. Skew is therefore
+reported over the registers alone and with the macro clock pins included.
+
+``ring_clk`` has a small local tree near the north edge.
+
+Power grid
+----------
+
+M1 and M2 carry the follow-pin rails, M5 and M6 carry straps, and M7 carries
+straps sparse enough to leave the clock trunk its tracks. M8 and M9 carry wide
+straps and nothing else. M5 straps run over each macro and reach its M4
+power pins.
+
+Static IR drop is judged with VDD and VSS feed points on M9, each rail on its
+own 50 um grid, with the VSS grid shifted by 25 um in x and y. This models a
+power bump array at 25 um pitch with alternating rails. A feed over the full length of the
+M9 straps would treat every point of the straps as an ideal supply and hide
+the drop along them. The IR drop target is the block's share, measured from
+these feed points to the cells, because the drop above them belongs to the
+chip level and adds to it.
+
+The macros have no power views. They are modelled as 1.5 mW per table macro
+and 3 mW per buffer macro, 18 mW in all. Cell power comes from the activity of
+the sustained workload run of the testbench.
+
+Grade and targets
+-----------------
+
+The line cards are rated for 15 years at high junction temperature. A script
+builds the grade changes from the installed kit at build time, on top of 5%
+OCV, and every flow step and sign-off read them through the SDC.
+
+=============================================  ===========================
+Grade change                                   Value
+=============================================  ===========================
+late derate on all cells, SS, setup            4%
+late derate on capture clock cells, FF, hold   3%
+maximum transition on data nets, SS            150 ps
+maximum transition on clock nets, SS           75 ps
+clock trunk layers, root to leaf buffers       M6 and M7
+=============================================  ===========================
+
+The targets hold at SS (0.63 V, 100 C) with the derates, and hold is also
+checked at FF. Port budgets apply in ``func``, with minimum delays of 0.
+
+=============================================  ===========================
+Target                                         Value
+=============================================  ===========================
+setup uncertainty, ``clk``                     30 ps
+setup uncertainty, ``ring_clk``                150 ps
+hold uncertainty                               8 ps
+input delay, ``ev_i_*``                        400 ps
+input delay, ``tb_time``                       550 ps
+input delay, ``ring_i_*``                      2.5 ns
+output delay, ``ev_o_*``                       450 ps
+input and output delay, ``exp_*``              550 ps
+output delay, ``ring_o_*``                     2.5 ns
+core clock skew                                80 ps
+core clock insertion delay                     350 ps
+clock trunk length on M6 and M7                at least 90%
+SLVT cells                                     at most 35% (LVT free)
+static IR drop per rail                        3%
+=============================================  ===========================
