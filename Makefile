@@ -1,0 +1,46 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+FWD_DEPTH ?=
+export NUM_CORES FLOW_HOME
+
+BUILD := build/nel
+STAGE := flow/stage.sh
+
+# rtl from design.json when it lists files, else every file in rtl/
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*.v)
+endif
+NEL_RTL_FILES ?= $(RTL_FILES)
+NEL_FWD_DEPTH := $(FWD_DEPTH)
+export NEL_RTL_FILES NEL_FWD_DEPTH
+
+SETTINGS := flow/nel/settings.tcl
+OPENROAD_SCRIPTS := $(SETTINGS) flow/nel/setup.tcl flow/nel/checks.tcl flow/nel/nel.sdc
+OPENROAD := openroad -no_init -no_splash -exit
+
+.PHONY: grade synth floorplan place check-floorplan clean-flow
+
+grade:
+	@$(STAGE) grade $(BUILD)/grade/flow.tcl flow/nel/grade.tcl $(SETTINGS) \
+	  -- tclsh flow/nel/grade.tcl $(BUILD)/grade
+
+synth:
+	@$(STAGE) synth $(BUILD)/1_synth.v flow/nel/synth.tcl $(SETTINGS) $(NEL_RTL_FILES) \
+	  -- yosys -c flow/nel/synth.tcl
+
+floorplan: grade synth
+	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb $(BUILD)/synth.sha256 $(BUILD)/grade/flow.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/floorplan.tcl flow/nel/macros.tcl flow/nel/pins.tcl flow/nel/pdn.tcl \
+	  -- $(OPENROAD) flow/nel/floorplan.tcl
+
+place: floorplan
+	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/floorplan.sha256 $(BUILD)/grade/flow.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/place.tcl flow/nel/pins.tcl \
+	  -- $(OPENROAD) flow/nel/place.tcl
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+clean-flow:
+	rm -rf $(BUILD)
