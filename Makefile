@@ -44,3 +44,14 @@ check-floorplan: place
 
 clean-flow:
 	rm -rf $(BUILD)
+
+.PHONY: ci model-test depths
+
+ci:
+	scripts/ci.sh
+
+model-test:
+	python3 model/nel_model.py --self-test
+
+depths:
+	tests/run_depths.sh

@@ -62,6 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=saturate",
+      "+test=saturate +templates",
       "+test=forwarding",
       "+test=scanner",
       "+test=messages",

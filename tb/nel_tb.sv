@@ -1586,7 +1586,18 @@ module nel_tb;
   task automatic test_saturate();
     logic [47:0] dropped;
     logic [47:0] high_water;
+    bit with_templates;
+    with_templates = $test$plusargs("templates");
     start_up(64'h0000_1000_0000_0000, 64'd4096);
+
+    // a full template after every data message pauses the packer while evictions keep coming
+    if (with_templates) begin
+      for (int k = 0; k < 32; k++) begin
+        ring_write(A_TMPL + 16'(4 * k), 32'h0100_0000 + 32'(k));
+      end
+      ring_write(A_TMPL_WORDS, 32'd32);
+      ring_write(A_TMPL_MSGS, 32'd1);
+    end
     enable_logging(28, 4);
     start_generated(GEN_THRASH, 256);
     core_cycles(1500);
@@ -1595,10 +1606,18 @@ module nel_tb;
     window_records = 0;
     core_cycles(8000);
     stop_generated();
-    $display("FIGURE records_per_cycle %0.4f", real'(window_records) / 8000.0);
+    if (with_templates) begin
+      $display("saturate with templates: %0.4f records a cycle", real'(window_records) / 8000.0);
+    end else begin
+      $display("FIGURE records_per_cycle %0.4f", real'(window_records) / 8000.0);
+    end
     read_counter(C_DROPPED, dropped);
     read_counter(C_HIGH_WATER, high_water);
     $display("saturate: dropped %0d, spill high-water %0d words", dropped, high_water);
+    if (dropped != 0 && high_water != 48'd512) begin
+      fail($sformatf("saturate: %0d records dropped while the spill buffer had room (high-water %0d)", dropped,
+                     high_water));
+    end
     wait_stream_quiet(1500, 40000);
     check_counters_consistent("saturate");
   endtask

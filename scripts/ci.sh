@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.." || exit 2
+
+mkdir -p build/ci
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 40 "$log"
+  fi
+}
+
+# function checks run beside the flow, which takes the longest
+step model python3 model/nel_model.py --self-test
+(
+  signoff run signoff/nel.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci > build/ci/signoff.log 2>&1
+  echo $? > build/ci/signoff.rc
+) &
+function_checks=$!
+
+step depths tests/run_depths.sh
+step place make place NUM_CORES=4
+step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
+step floorplan make check-floorplan
+
+wait $function_checks
+tail -n 12 build/ci/signoff.log
+if [ "$(cat build/ci/signoff.rc)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "pass signoff function"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff function"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
