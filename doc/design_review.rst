@@ -24,8 +24,8 @@ the covering run passes.
        losing the event's counts or exporting an evicted occupant twice.
      - high
      - The guard covers every logged event whose write lands at or after the
-       scanner's read edge, through a third history stage that holds only the
-       slot.
+       scanner's read edge, by comparing the scanned slot with the slots held
+       in the write stages and history and with the event just ahead.
      - scanner, at ``FWD_DEPTH`` 4, 6 and 8 with ``FLUSH`` set in traffic
      - not run
    * - R2

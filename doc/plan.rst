@@ -20,7 +20,7 @@ clock configures the block and reads its counters. The chip has four NAT
 pipelines with one copy of ``nel`` each, and the four copies share one ring.
 
 The block is one flat level, top module ``nel``, with the parameter
-``FWD_DEPTH`` (planned 6, accepted 4 to 8). Ports, registers and their timing
+``FWD_DEPTH`` (accepted 4 to 8, set to 4). Ports, registers and their timing
 are given in the interface specification.
 
 Formats
@@ -181,8 +181,10 @@ n+8             EAST       pass-through registers      east edge               `
 
 The event itself travels from IN to EAST through 8 clock-gated stages along
 the spine. The ticket joins it at MRG. Behind the write two history stages
-(H1, H2) hold each update for two more edges, and a third (H3) holds only
-side, index and valid for the scanner guard.
+(H1, H2) hold each update for two more edges. The scanner guard needs no
+stage of its own: it is worked out at FWD against the slots that the write
+stages and history already hold (distances 2 to ``FWD_DEPTH``), and at MRG
+against the candidate slots of the event just ahead.
 
 The macro read data arrive 218 ps after the edge. This figure comes from the
 typical-only macro model and is an estimate. The RD registers are placed at
@@ -517,26 +519,32 @@ Size and floorplan
 Size
 ~~~~
 
-The flop count is estimated per unit at ``FWD_DEPTH`` = 6.
+``FWD_DEPTH`` was chosen from synthesized and placed counts at each depth
+(runs P4, P6 and P8 in the run table). Placed instances count standard cells
+with taps and end caps, without the ten macros.
 
-==================================================  ========
-Unit                                                Flops
-==================================================  ========
-west ports, HSH registers, time pipeline            550
-pass-through stages and ticket                      1,150
-RD, FWD, MRG, write stages and history              2,050
-record queue (8 records, constant bytes removed)    1,900
-packer, spill buffers, drain skid buffer            2,500
-registers (template words active and shadow)        2,350
-counters, ring node, handshake                      900
-total                                               11,400
-==================================================  ========
+=========  ============  ======  ==============  ========  ==============
+Depth      Synthesized   Flops   Placed          Taps      Setup WNS at
+           cells                 instances                 SS, placed
+=========  ============  ======  ==============  ========  ==============
+4          58,143        13,354  59,603          4,719     +59.5 ps
+6          59,313        13,692  60,909          4,771     +84.5 ps
+8          60,810        14,002  62,237          4,771     +58.6 ps
+=========  ============  ======  ==============  ========  ==============
 
-With about 22,000 logic cells (0.09 um2 on average) and the flops at
-0.29 um2, the synthesized cell area is about 5,300 um2 in 33,000 cells. Each
-``FWD_DEPTH`` step moves it by about 500 cells. Repair, hold buffers on the
-1,684 macro inputs, the clock tree and tap cells bring the placed count to
-about 45,000 to 50,000.
+Each step of two moves the block by about 1,300 placed instances. Depth 4 is
+the nearest to the 50,000 instances of the requirements, so ``FWD_DEPTH`` is
+4, which leaves no write stage (K = 0): the MRG register drives the macro write
+pins. The block is still 19% over the estimate (10% without taps). The
+estimate assumed about 7,000 flops, while the export and control paths hold
+more state than that: the 8-deep record queue (2,048 flops), the active and
+shadow template words (2,048), the spill write queues and the drain's skid
+beats (about 2,700) and the 48-bit counters with their snapshots (about 800).
+Each of them serves a stated function, so no function was cut and nothing was
+added to reach a size.
+
+The figures are before scan insertion, clock tree and hold repair, which add
+to the placed count.
 
 Outline
 ~~~~~~~
@@ -544,10 +552,15 @@ Outline
 The outline is a 2:1 rectangle with a starting utilization of 53%, counting
 cells and macros. With a cell area ``A`` the core area is
 ``(A + 7,833 um2) / 0.53``, where 7,833 um2 is eight 8.36 x 33.6 um table
-macros and two 33.25 x 84.0 um buffer macros. The first proposal is about
-216 x 108 um, from an early estimate of ``A`` = 4,530 um2. The flop count
-above gives about 5,300 um2 and 223 x 111 um. The outline is fixed at RTL
-freeze from the synthesized area with the same formula.
+macros and two 33.25 x 84.0 um buffer macros. The first proposal was about
+216 x 108 um, from an early estimate of ``A`` = 4,530 um2. The synthesized
+netlist at ``FWD_DEPTH`` = 4 has ``A`` = 7,934 um2, which gives a core of
+246.0 x 121.0 um and a die of 250.56 x 125.28 um (run P4). The core height is a
+multiple of 2.16 um, where the rows and the macros' pin tracks line up. The
+outline is fixed at RTL freeze from the synthesized area with scan flops by
+the same formula. The macro positions below were worked out for the first
+proposal, and the floorplan script places the macros by the same rules on the
+measured outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~

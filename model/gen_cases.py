@@ -7,6 +7,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import nel_model as m
 
+# FWD_DEPTH of the top as built, which the bench's default runs use
+DESIGN_DEPTH = 4
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 
@@ -129,13 +132,13 @@ class Binding:
 # running and writing a case
 
 class Case:
-    def __init__(self, name, purpose, config, stimulus, fwd_depth=6, scan_start=0,
+    def __init__(self, name, purpose, config, stimulus, fwd_depth=None, scan_start=0,
                  stream=False, phase_check="all", notes=()):
         self.name = name
         self.purpose = purpose
         self.config = config
         self.stimulus = stimulus
-        self.fwd_depth = fwd_depth
+        self.fwd_depth = fwd_depth or DESIGN_DEPTH
         self.scan_start = scan_start
         self.stream = stream
         self.phase_check = phase_check

@@ -1,5 +1,5 @@
 module nel_forward #(
-  parameter FWD_DEPTH = 6
+  parameter FWD_DEPTH = 4
 ) (
   input  wire                       clk,
   input  wire                       rst,

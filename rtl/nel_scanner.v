@@ -1,5 +1,5 @@
 module nel_scanner #(
-  parameter FWD_DEPTH = 6
+  parameter FWD_DEPTH = 4
 ) (
   input  wire                       clk,
   input  wire                       rst,

@@ -2199,7 +2199,7 @@ module nel_tb;
 `ifdef NEL_FWD_DEPTH
   string guard_case = $sformatf("scan_guard_fwd%0d", `NEL_FWD_DEPTH);
 `else
-  string guard_case = "scan_guard_fwd6";
+  string guard_case = "scan_guard_fwd4";
 `endif
   string case_name = "";
   int scan_offset = 0;

@@ -27,7 +27,8 @@ endmodule
 MODEL
 
 status=0
-for depth in 4 8; do
+# the bench itself runs the top as built, at FWD_DEPTH 4
+for depth in 6 8; do
   echo "FWD_DEPTH $depth: building"
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
        --top-module nel_tb -DNEL_FWD_DEPTH=$depth -Mdir "$build/fwd$depth" -o nel_tb --build-jobs 4 \
