@@ -143,8 +143,10 @@ waits for ``STATUS[0]`` to read 1, writes the register and clears ``FLUSH``.
 Control
 ~~~~~~~
 
-Events are logged while ``ENABLE`` is 1. While ``FLUSH`` is 1 the scanner
-expires every valid entry it reads, with reason flush. ``FLUSH`` stays set
+Events are logged while ``ENABLE`` is 1. The scanner rests at slot 0 after a
+core reset and starts with the first logged event, in that event's cycle.
+While ``FLUSH`` is 1 the scanner expires every valid entry it reads, with
+reason flush. ``FLUSH`` stays set
 until it is written 0, and new events are still logged if ``ENABLE`` is 1.
 
 The registers marked shadowed are written to shadow copies, and a read

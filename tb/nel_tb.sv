@@ -1756,6 +1756,12 @@ module nel_tb;
     ring_write_refused(16'h034, 32'h1);
     ring_expect(A_STATUS, 32'd5, {what, " refused"});
     ring_expect(A_STATUS, 32'd1, {what, " refused flag cleared"});
+
+    // a write to the read-only status word is refused too, and only a read clears the flag
+    ring_write_refused(A_STATUS, 32'h0);
+    ring_expect(A_CTRL, 32'd0, {what, " control after a status write"});
+    ring_expect(A_STATUS, 32'd5, {what, " status write refused"});
+    ring_expect(A_STATUS, 32'd1, {what, " refused flag cleared again"});
     ring_expect(A_TICK_SHIFT, 32'd16, what);
     ring_expect(A_IDLE_TIMEOUT, 32'd2047, what);
     ring_expect(A_ACTIVE_TIMEOUT, 32'd1, what);
@@ -2005,14 +2011,15 @@ module nel_tb;
     ratios[3] = 0.65;
     start_up(64'h0000_3000_0000_0000, 64'd4096);
 
-    // a node without a number only forwards
+    // a node without a number only forwards, whatever node a request names
     reset_ring(RING_RESET_CYCLES);
     ring_idle(3);
-    begin
+    for (int node = 0; node < 16; node++) begin
       logic [31:0] header;
       logic [33:0] reply_header;
       logic [33:0] reply_data;
       header = ring_header(2'd0, A_CTRL);
+      header[31:28] = 4'(node);
       ring_packet(header, 32'h12345678, reply_header, reply_data);
       if (reply_header != {2'b11, header} || reply_data != {2'b10, 32'h12345678}) begin
         fail($sformatf("unnumbered node answered %h %h", reply_header, reply_data));
