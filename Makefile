@@ -31,12 +31,12 @@ synth:
 
 floorplan: grade synth
 	@$(STAGE) floorplan $(BUILD)/2_floorplan.odb $(BUILD)/synth.sha256 $(BUILD)/grade/flow.tcl \
-	  $(OPENROAD_SCRIPTS) flow/nel/floorplan.tcl flow/nel/macros.tcl flow/nel/pins.tcl flow/nel/pdn.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/floorplan.tcl flow/nel/macros.tcl flow/nel/pins.tcl flow/nel/pdn.tcl flow/nel/scan.tcl \
 	  -- $(OPENROAD) flow/nel/floorplan.tcl
 
 place: floorplan
 	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/floorplan.sha256 $(BUILD)/grade/flow.tcl \
-	  $(OPENROAD_SCRIPTS) flow/nel/place.tcl flow/nel/pins.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/place.tcl flow/nel/pins.tcl flow/nel/scan.tcl \
 	  -- $(OPENROAD) flow/nel/place.tcl
 
 check-floorplan: place
@@ -55,3 +55,21 @@ model-test:
 
 depths:
 	tests/run_depths.sh
+
+-include flow/backend.mk
+
+# layout picture for the README, from the placed database
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeregfile_128x64.lef $(LEF_DIR)/fakeram7_256x256.lef
+
+.PHONY: picture
+picture: place
+	echo 'read_db $(BUILD)/3_place.odb; write_def $(BUILD)/3_place.def' > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_png.py $(BUILD)/3_place.def runs/nel_place.png $(PICTURE_LEFS) >> $(BUILD)/logs/picture.log 2>&1
+
+.PHONY: scan-shift
+
+scan-shift: place
+	scripts/scan_shift.py

@@ -6,7 +6,7 @@ finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. A covering test named as a
 word is a testbench run (``+test=NAME``). The status column is filled in when
-the covering run passes.
+the covering run passes, and says "not run" until then.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,9 @@ the covering run passes.
      - The guard covers every logged event whose write lands at or after the
        scanner's read edge, by comparing the scanned slot with the slots held
        in the write stages and history and with the event just ahead.
-     - scanner, at ``FWD_DEPTH`` 4, 6 and 8 with ``FLUSH`` set in traffic
-     - not run
+     - scanner at ``FWD_DEPTH`` 4, and the guard case at 6 and 8
+       (``tests/run_depths.sh``), with ``FLUSH`` set
+     - passes
    * - R2
      - Reset did not clear the table. Random valid bits after power-up were
        evicted or expired as records with random keys, and the merge decision
@@ -36,7 +37,7 @@ the covering run passes.
      - While the core reset is asserted a row counter clears the valid bit of
        every row in 128 cycles. The core reset lasts at least 160 cycles.
      - resets
-     - not run
+     - passes
    * - R3
      - A node busy with a four-phase access lost the requests that arrived
        meanwhile, and a node whose core was in reset did not answer.
@@ -45,7 +46,7 @@ the covering run passes.
        node is busy or its core is in reset. The master keeps one access
        outstanding per node.
      - ring
-     - not run
+     - passes
    * - R4
      - Packets were framed by position only. A header lost at the end of a
        ring reset made its data word a header, which could write any register
@@ -55,7 +56,7 @@ the covering run passes.
        header is dropped. A ring reset clears the node number, and an
        unnumbered node only forwards.
      - ring, resets
-     - not run
+     - passes
    * - R5
      - A template rewrite spans many messages, so a template set went out with
        old and new words mixed. A tick-size change made every stored tick
@@ -65,7 +66,7 @@ the covering run passes.
        a message boundary after a commit. ``TICK_SHIFT`` and ``HASH_SEED`` are
        refused unless logging is off and the table is empty.
      - messages, ring
-     - not run
+     - passes
    * - R6
      - A template set inside a data message moved the data set header beyond
        the held first word. A message closed by age then carried a wrong set
@@ -74,7 +75,7 @@ the covering run passes.
      - Templates go in template-only messages. Records in a data message
        always start at byte 20, a fixed 20-byte rotation.
      - messages
-     - not run
+     - passes
    * - R7
      - The forwarding select for the update two events ahead could not be
        registered, because that update's side is decided one cycle before. Two
@@ -84,7 +85,7 @@ the covering run passes.
        override per side takes the MRG register at distance 2 when its slot
        match and side agree.
      - forwarding, at every distance from 1 to ``FWD_DEPTH`` + 1
-     - not run
+     - passes
    * - R8
      - With one eviction per event the packer needed 47 writes for 46 records
        but had one write a cycle. The 4-deep queue overflowed with the buffer
@@ -94,7 +95,7 @@ the covering run passes.
        close, and the writer gets priority while it has a backlog (revised by
        S2 and S3).
      - saturate
-     - not run
+     - passes
    * - R9
      - A clock trunk fed from the west end alone spread its tap arrivals by
        85 ps or more, beyond the 80 ps skew allowed between the west and east
@@ -114,7 +115,7 @@ the covering run passes.
        reads one record a cycle as the peak. The saturated run is held to
        0.95.
      - saturate, workload
-     - not run
+     - passes
    * - S1
      - Two bindings of one subscriber with different outside addresses hit the
        same entry. Their counts merged and one outside address was lost from
@@ -123,7 +124,7 @@ the covering run passes.
      - The outside address joins the hit compare (80-bit tag), while the hash
        stays on the 48-bit key.
      - outside_address
-     - not run
+     - passes
    * - S2
      - Under sustained evictions the queue always held a backlog, so the
        writer took both spill RAMs in each cycle and the drain could not read. The
@@ -132,7 +133,7 @@ the covering run passes.
      - The writer has priority only with a backlog or a pending close, and
        each side uses the RAM that the other does not need.
      - saturate, buffer_full
-     - not run
+     - passes
    * - S3
      - While the packer wrote a template message, records overflowed the
        record queue although the buffer had room, and the lost records were
@@ -140,8 +141,8 @@ the covering run passes.
      - high
      - The queue is 8 deep, the packer takes two records a cycle to catch up,
        and every lost record is counted in dropped records.
-     - messages, saturate
-     - not run
+     - saturate with templates (``+test=saturate +templates``), messages
+     - passes
    * - S4
      - A slot can be closed and reopened more than once within one tick, so
        side, index and first-seen tick in a ticket did not identify one record.
@@ -150,7 +151,7 @@ the covering run passes.
        carried in the ticket and the record. The entry was rebudgeted with
        12-bit ticks to make room.
      - workload, saturate
-     - not run
+     - passes
    * - S5
      - A message limit larger than the spill buffer meant that an open message
        could not be completed, and export stopped.
@@ -159,7 +160,7 @@ the covering run passes.
        half the buffer) and ``TMPL_WORDS`` to 0 to 32. The ring refuses other
        values.
      - messages, ring
-     - not run
+     - passes
    * - S6
      - While expiry waited for a full buffer, entry ages kept growing and
        wrapped, so old entries looked young and carried wrong ticks.
@@ -167,4 +168,4 @@ the covering run passes.
      - The scanner marks an entry overdue at age 2048. An overdue entry never
        matches, is evicted first, and its record is flagged saturated.
      - buffer_full, scanner
-     - not run
+     - passes

@@ -184,7 +184,128 @@ foreach inst [$block getInsts] {
 if {[llength $scan_flops] == 0} {
   puts "skip chains: the netlist has no scan flops yet"
 } else {
-  verdict chains [list "[llength $scan_flops] scan flops, and the chain trace is not written yet"] ""
+  source flow/nel/scan.tcl
+  set balance_tolerance 4
+
+  # scan flops and scan outputs fed by a net, through buffers and inverters
+  proc chain_successors {net} {
+    set flops {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          lappend ports [$bterm getName]
+        }
+      }
+      foreach term [$net getITerms] {
+        set inst [$term getInst]
+        set pin [[$term getMTerm] getName]
+        if {[scan_is_flop $inst] && $pin eq "SI"} {
+          lappend flops $inst
+        } elseif {[$term isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    return [list $flops $ports]
+  }
+
+  set problems {}
+  set lengths {}
+  array set chain_of {}
+  dict for {domain numbers} $scan_chains {
+    foreach number $numbers {
+      set bterm [$block findBTerm scan_in\[$number\]]
+      set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      set chain {}
+      set end ""
+      while {$net ne "NULL"} {
+        lassign [chain_successors $net] flops ports
+        if {[llength $flops] + [llength $ports] != 1} {
+          lappend problems "chain $number branches or stops after [llength $chain] flops (flops [llength $flops], ports [join $ports])"
+          break
+        }
+        if {[llength $ports]} {
+          set end [lindex $ports 0]
+          break
+        }
+        set inst [lindex $flops 0]
+        if {[info exists chain_of([$inst getName])]} {
+          lappend problems "[$inst getName] is on chain $chain_of([$inst getName]) and again on chain $number"
+          break
+        }
+        set chain_of([$inst getName]) $number
+        lappend chain $inst
+        set net [[$inst findITerm QN] getNet]
+      }
+      if {$end ne "" && $end ne "scan_out\[$number\]"} {
+        lappend problems "chain $number from scan_in\[$number\] comes out at $end"
+      }
+      if {[llength $chain] == 0} {
+        lappend problems "chain $number holds no flop"
+        continue
+      }
+      set foreign {}
+      foreach inst $chain {
+        if {[scan_domain $inst] ne $domain} {
+          lappend foreign [$inst getName]
+        }
+      }
+      if {[llength $foreign]} {
+        lappend problems "chain $number on $domain holds [llength $foreign] flops of another clock, first [lindex $foreign 0]"
+      }
+      if {[scan_first_stage [lindex $chain end]]} {
+        lappend problems "chain $number ends on [[lindex $chain end] getName], the first stage of a synchronizer"
+      }
+      dict lappend lengths $domain [llength $chain]
+    }
+  }
+
+  # synchronizer stages named in the rtl must be among those found by structure
+  set named 0
+  foreach net [$block getNets] {
+    if {![string match *stage1* [$net getName]]} {
+      continue
+    }
+    set driver [scan_driver $net]
+    while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      set driver [scan_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver ne "NULL" && [scan_is_flop [$driver getInst]]} {
+      incr named
+      if {![scan_first_stage [$driver getInst]]} {
+        lappend problems "[[$driver getInst] getName] drives [$net getName] but is not taken as a synchronizer first stage"
+      }
+    }
+  }
+  if {$named == 0} {
+    lappend problems "no net named *stage1* leads back to a scan flop"
+  }
+
+  set missing 0
+  foreach inst $scan_flops {
+    if {![info exists chain_of([$inst getName])]} {
+      incr missing
+    }
+  }
+  if {$missing} {
+    lappend problems "$missing scan flops are on no chain"
+  }
+  set detail {}
+  dict for {domain counts} $lengths {
+    set sorted [lsort -integer $counts]
+    if {[lindex $sorted end] - [lindex $sorted 0] > $balance_tolerance} {
+      lappend problems "chains on $domain range from [lindex $sorted 0] to [lindex $sorted end] flops"
+    }
+    lappend detail "$domain [join $counts " "]"
+  }
+  verdict chains $problems "[llength $scan_flops] scan flops, lengths [join $detail ", "], $named named synchronizer stages found by structure"
 }
 
 if {$failures} {

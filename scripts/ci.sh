@@ -33,6 +33,7 @@ step depths tests/run_depths.sh
 step place make place NUM_CORES=4
 step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
 step floorplan make check-floorplan
+step scan-shift make scan-shift
 
 wait $function_checks
 tail -n 12 build/ci/signoff.log

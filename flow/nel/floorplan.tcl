@@ -2,6 +2,10 @@ source flow/nel/setup.tcl
 load_design synth
 check_constrained $build_dir/reports/floorplan_check_setup.txt
 
+# scan flops before the sizing, so the core is sized for them
+source flow/nel/scan.tcl
+scan_swap
+
 # size from the synthesized cells and the macros
 set block [ord::get_db_block]
 set cell_area 0.0

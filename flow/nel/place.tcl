@@ -2,8 +2,10 @@ source flow/nel/setup.tcl
 load_design 2_floorplan
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# placement without the pins, then the pins by edge next to their logic
+# placement without the pins, scan chains by location, then the pins by edge next to their logic
 global_placement -skip_io -density $place_density
+source flow/nel/scan.tcl
+scan_stitch
 source flow/nel/pins.tcl
 
 # timing-driven placement

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Timing is at the SS
+corner with the grade derates and 30 ps setup uncertainty, on ideal clocks
+until the clock tree exists. Hold is at FF. Area is standard-cell area
+without the ten macros (7,833 um2). A dash means the stage was not reached.
+
+===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
+Run  Commit    Depth  Stage      Setup WNS (ps)  Setup TNS (ps)  Hold WNS (ps)  Overflow  DRC  Cell area (um2)  Placed instances
+===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
+P6a  (none)    6      placement  +140.2          0               --             --        --   --               53,559
+P6b  (none)    6      placement  +98.0           0               --             --        --   --               60,819
+P6   9142c13   6      placement  +84.5           0               -19.1          --        --   8,329            60,909
+P4   see note  4      placement  +59.5           0               -19.1          --        --   8,140            59,603
+P8   see note  8      placement  +58.6           0               -19.6          --        --   8,511            62,237
+P4b  22a40a6   4      placement  +83.5           0               -19.0          --        --   8,140            59,622
+P4s  see note  4      placement  +56.7           0               -14.6          --        --   9,238            60,881
+===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
+
+P6a and P6b ran on RTL that was still being written and are kept only for the
+trend. P4 and P8 ran the flow of commit 9142c13 on the same RTL with the
+parameter set on the make command line (``make place FWD_DEPTH=4``). Hold
+before the clock tree is on ideal clocks and is not repaired by the flow yet.
+Placed instances include taps and end caps. P4b is the same depth built from
+the committed default. Synthesis gave the same 58,143 cells in a netlist that
+differs in places from P4's, and placement ended 19 instances and 24 ps of
+slack away from P4. Differences of that size between runs are not taken as a
+result.
+
+P4s adds full scan: every flop is swapped for its scan twin before the core is
+sized, and eight chains are stitched by location after global placement
+(seven of 1,881 or 1,882 flops on ``clk``, one of 184 on ``ring_clk``). The die
+grew to 259.20 x 129.60 um. P4s was made by the commit that adds scan, whose
+files are the ones this table ships with.
+
+Records:
+
+* ``place_first.rst``: the first placement of the full design (P6).
+* ``forwarding_depth.rst``: the choice of ``FWD_DEPTH`` from P4, P6 and P8.
+* ``bench.rst``: bench figures, coverage and the mutants that survive.
+* ``own_checks.rst``: the project's own checks, each seen to fail once.
+* ``scan.rst``: scan insertion and the shift simulation.
