@@ -33,11 +33,22 @@ Icarus, with both clocks at 100 MHz. All eight chains carry the pattern end to
 end. Both checks were seen to fail once, on two chains joined and on a chain
 with one flop skipped, on the netlist before the depth change.
 
-Still failing: the nets to the clock gates' test enables (``test_mode`` and
-``scan_en | test_mode``) reach 927 ps of transition against 150 ps, because
-case analysis holds them constant in the functional timing and the resizer
-leaves constant nets alone. They need their own buffer trees, as ``scan_en``
-got.
+The first placement with scan (P4s) left the nets from ``test_mode`` and
+``scan_en | test_mode`` to the clock gates' test enables unrepaired, up to
+927 ps of transition against 150 ps, because case analysis holds them constant
+in the functional timing and the resizer leaves constant nets alone. Run P4t
+lifts the case analysis while ``repair_design`` runs. A fresh timing session
+on the P4t database then finds 25 pins over the limit, the worst a scan-in pin
+at 176 ps::
+
+  _104063_/SI                           150.00  176.39  -26.39 (VIOLATED)
+  place11502/A                          150.00  176.27  -26.27 (VIOLATED)
+  _103817_/QN                           150.00  173.58  -23.58 (VIOLATED)
+
+The electrical section of ``build/nel/reports/place.txt`` still shows the old
+slews on the test-enable nets, because the timer of the placement session does
+not update nets that case analysis has made constant again. That report is
+wrong on those nets, and only the fresh session's figure is used.
 
 Not checked: hold on the scan-in paths after the clock tree (about 10 to
 15 ps of slack at FF on ideal clocks), and ``make scan-shift`` keeps no stamp,

@@ -13,7 +13,7 @@ grade. The specification is `doc/plan.rst`, the ports and registers are in
 
 ![Placed layout: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine](runs/nel_place.png)
 
-Placed database of run P4s (`FWD_DEPTH` = 4, full scan), power straps hidden.
+Placed database of run P4t (`FWD_DEPTH` = 4, full scan), power straps hidden.
 
 ## Status
 
@@ -21,8 +21,8 @@ The block is **not signed off**. The RTL, the testbench, the reference model and
 the flow through scan insertion and placement are complete at full size. Clock
 tree, routing, GDS and the whole sign-off run are not done yet, so every layout
 and timing target below that needs them is open. The layout figures come from
-run P4s, made by the commit that added scan; the bench figures from the
-`signoff` runs of the same RTL.
+run P4t (the commit after 440f9da), the bench figures from the `signoff` runs of the
+same RTL.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,23 +30,23 @@ run P4s, made by the commit that added scan; the bench figures from the
 | Sequence numbers | gapless | 0 gaps | bench `+test=workload` |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | bench `+test=workload` |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 | bench `+test=saturate` |
-| Size | about 50,000 placed instances | 60,881 with scan (22% over) | P4s |
-| Starting utilization | 53% | 53.0% with scan flops | P4s |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | placed WNS +56.7 ps, ideal clocks | P4s |
-| Ring clock | 200 MHz, 150 ps uncertainty | met at placement | P4s |
-| Hold at FF | 8 ps uncertainty | -14.6 ps before the clock tree, not repaired | P4s |
+| Size | about 50,000 placed instances | 61,036 with scan (22% over) | P4t |
+| Starting utilization | 53% | 53.0% with scan flops | P4t |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | placed WNS +56.7 ps, ideal clocks | P4t |
+| Ring clock | 200 MHz, 150 ps uncertainty | met at placement | P4t |
+| Hold at FF | 8 ps uncertainty | -14.6 ps before the clock tree, not repaired | P4t |
 | Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | in the SDC, early sign-off `sdc` passes | CI |
-| SLVT share | at most 35% of cells | 4.4% | P4s |
-| Maximum transition | 150 ps data, 75 ps clock at SS | fails on the nets to the clock gates' test enables (927 ps), which case analysis keeps from repair | P4s |
+| SLVT share | at most 35% of cells | 4.4% | P4t |
+| Maximum transition | 150 ps data, 75 ps clock at SS | 25 pins over at placement, worst 176 ps (a scan-in pin) | P4t |
 | Core skew | 80 ps | not measured, no clock tree | |
 | Insertion delay | 350 ps | not measured | |
 | Clock trunk on M6 and M7 | at least 90% | not built | |
 | Static IR drop | 3% per rail | not measured | |
-| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes | P4s |
+| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes | P4s, P4t |
 | Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage, mutants pass | CI |
 
-Known weaknesses: the register names are lost in synthesis; the nets from
-`test_mode` and `scan_en` to the clock gates' test enables are not buffered; no case of the reference model
+Known weaknesses: the register names are lost in synthesis; the placement
+report shows stale slews on the test-enable nets (`runs/scan.rst`); no case of the reference model
 reaches an overdue entry (the `buffer_full` run covers it by invariants only);
 mutants that survive are listed in `runs/bench.rst`.
 
