@@ -16,7 +16,7 @@ P4   see note  4      placement  +59.5           0               -19.1          
 P8   see note  8      placement  +58.6           0               -19.6          --        --   8,511            62,237
 P4b  22a40a6   4      placement  +83.5           0               -19.0          --        --   8,140            59,622
 P4s  440f9da   4      placement  +56.7           0               -14.6          --        --   9,238            60,881
-P4t  see note  4      placement  +56.7           0               -14.6          --        --   9,271            61,036
+P4t  2f053fb   4      placement  +56.7           0               -14.6          --        --   9,271            61,036
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -32,8 +32,8 @@ result.
 P4s adds full scan: every flop is swapped for its scan twin before the core is
 sized, and eight chains are stitched by location after global placement
 (seven of 1,881 or 1,882 flops on ``clk``, one of 184 on ``ring_clk``). The die
-grew to 259.20 x 129.60 um. P4t repairs the slew of the test-enable nets, at
-the commit that follows 440f9da and changes only the place stage.
+grew to 259.20 x 129.60 um. P4t also repairs the slew of the test-enable nets, and
+only its place stage differs from P4s.
 
 Records:
 

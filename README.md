@@ -21,7 +21,7 @@ The block is **not signed off**. The RTL, the testbench, the reference model and
 the flow through scan insertion and placement are complete at full size. Clock
 tree, routing, GDS and the whole sign-off run are not done yet, so every layout
 and timing target below that needs them is open. The layout figures come from
-run P4t (the commit after 440f9da), the bench figures from the `signoff` runs of the
+run P4t at commit 2f053fb, the bench figures from the `signoff` runs of the
 same RTL.
 
 | Target (specification) | Limit | Measured | Run |
