@@ -13,7 +13,7 @@ grade. The specification is `doc/plan.rst`, the ports and registers are in
 
 ![Placed layout: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine](runs/nel_place.png)
 
-Placed database of run P4t (`FWD_DEPTH` = 4, full scan), power straps hidden.
+Placed database of run P4t (`FWD_DEPTH` = 4, full scan), power straps hidden, drawn by `make picture`.
 
 ## Status
 
