@@ -17,6 +17,7 @@ P8   see note  8      placement  +58.6           0               -19.6          
 P4b  22a40a6   4      placement  +83.5           0               -19.0          --        --   8,140            59,622
 P4s  440f9da   4      placement  +56.7           0               -14.6          --        --   9,238            60,881
 P4t  2f053fb   4      placement  +56.7           0               -14.6          --        --   9,271            61,036
+T6   see note  6      GDS        +10.3           0               -31.4          0         3    9,318            69,007
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -33,7 +34,10 @@ P4s adds full scan: every flop is swapped for its scan twin before the core is
 sized, and eight chains are stitched by location after global placement
 (seven of 1,881 or 1,882 flops on ``clk``, one of 184 on ``ring_clk``). The die
 grew to 259.20 x 129.60 um. P4t also repairs the slew of the test-enable nets, and
-only its place stage differs from P4s.
+only its place stage differs from P4s. T6 is a trial of the clock, route and
+final stages on the P6 database, run on a copy with the flow files of the
+commit that adds them; its row gives the final, extracted figures and its
+DRC count is the router's.
 
 Records:
 
@@ -42,3 +46,4 @@ Records:
 * ``bench.rst``: bench figures, coverage and the mutants that survive.
 * ``own_checks.rst``: the project's own checks, each seen to fail once.
 * ``scan.rst``: scan insertion and the shift simulation.
+* ``backend_trial.rst``: the first clock tree, routing and GDS (T6).

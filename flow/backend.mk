@@ -1,0 +1,49 @@
+SIGNOFF_OUT := build/signoff/nel
+SELFTEST := $(BUILD)/selftest
+
+.PHONY: cts route final views signoff measure clock-report vt-report measure-selftest
+
+cts: place
+	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/place.sha256 $(BUILD)/grade/flow.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/cts.tcl \
+	  -- $(OPENROAD) flow/nel/cts.tcl
+
+route: cts
+	@$(STAGE) route $(BUILD)/5_route.odb $(BUILD)/cts.sha256 \
+	  $(OPENROAD_SCRIPTS) flow/nel/route.tcl \
+	  -- $(OPENROAD) flow/nel/route.tcl
+
+final: route
+	@$(STAGE) final $(BUILD)/6_final.gds $(BUILD)/route.sha256 \
+	  $(OPENROAD_SCRIPTS) flow/nel/final.tcl \
+	  -- $(OPENROAD) flow/nel/final.tcl
+
+# one session a corner, slow last since it also writes the LEF, netlist and SDC
+views: final
+	@$(STAGE) views $(BUILD)/views/nel.lef $(BUILD)/final.sha256 \
+	  $(OPENROAD_SCRIPTS) flow/nel/views.tcl \
+	  -- sh -c 'for corner in fast typical slow; do NEL_VIEW_CORNER=$$corner $(OPENROAD) flow/nel/views.tcl || exit 1; done'
+
+# sign-off, then the targets that it does not measure
+signoff: final
+	signoff run signoff/nel.toml --out $(SIGNOFF_OUT)
+	$(MAKE) measure
+
+measure: clock-report vt-report
+
+clock-report:
+	$(OPENROAD) scripts/clock_report.tcl
+
+vt-report:
+	$(OPENROAD) scripts/vt_report.tcl
+
+# each measurement must fail on a bad input: a trunk with a weak centre buffer, and a tightened SLVT limit
+measure-selftest: final
+	mkdir -p $(SELFTEST)
+	NEL_DB=$(BUILD)/6_final.odb NEL_SLOWED_DB=$(SELFTEST)/slowed.odb $(OPENROAD) scripts/slow_buffer.tcl
+	if NEL_DB=$(SELFTEST)/slowed.odb NEL_CLOCK_REPORT=$(SELFTEST)/clock_report.txt \
+	  $(OPENROAD) scripts/clock_report.tcl; then \
+	  echo "clock_report passed a trunk with a weak buffer"; exit 1; fi
+	if NEL_LIMIT_SLVT_PCT=1 $(OPENROAD) scripts/vt_report.tcl; then \
+	  echo "vt_report passed a 1% SLVT limit"; exit 1; fi
+	@echo "measure-selftest: both scripts failed on their bad inputs"

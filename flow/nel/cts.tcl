@@ -1,0 +1,540 @@
+source flow/nel/setup.tcl
+load_design 3_place
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+
+# trunk nets route on the grade's trunk layers, leaf nets on the signal layers
+set trunk_layers [join $grade_trunk_layers -]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $trunk_layers
+set_wire_rc -clock -layer [lindex $grade_trunk_layers 0]
+
+# SLVT clock buffers, since nine LVT stages at SS come to well over the 350 ps insertion target
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+set gates_per_net 12
+set macro_buffer BUFx12f_ASAP7_75t_SL
+set macro_lead 30e-12
+set macro_count 0
+set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# keep-out boxes of the macros, in um
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list \
+      [expr {[$box xMin] / double($dbu) - $macro_halo - 0.5}] [expr {[$box yMin] / double($dbu) - $macro_halo - 0.5}] \
+      [expr {[$box xMax] / double($dbu) + $macro_halo + 0.5}] [expr {[$box yMax] / double($dbu) + $macro_halo + 0.5}]]
+  }
+}
+
+# nearest point outside every macro, on the row and site grid
+proc legal_point {x y} {
+  foreach box $::keepouts {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      set moves [list [list [expr {$x - $left}] $left $y] [list [expr {$right - $x}] $right $y] \
+        [list [expr {$y - $bottom}] $x $bottom] [list [expr {$top - $y}] $x $top]]
+      foreach move [lsort -real -index 0 $moves] {
+        lassign $move distance new_x new_y
+        if {$new_x > $::core_left && $new_x < $::core_right - 2 && $new_y > $::core_bottom && $new_y < $::core_top - 0.3} {
+          break
+        }
+      }
+      set x $new_x
+      set y $new_y
+    }
+  }
+  set x [expr {$::core_left + round(($x - $::core_left) / 0.054) * 0.054}]
+  set y [expr {$::core_bottom + floor(($y - $::core_bottom) / 0.27) * 0.27}]
+  return [list $x $y]
+}
+
+set db [ord::get_db]
+proc place_buffer {name master x y input} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  lassign [legal_point $x $y] x y
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_clk]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# H-tree from the middle of the core: branches halve the region in x, then y, down to a
+# leaf every 30 um or so, with buffers at the centre, the first split, the third split and the leaves
+set columns 8
+set rows 4
+set levels 5
+set buffered_levels {0 1 3 5}
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set center_x [expr {($core_left + $core_right) / 2}]
+set center_y [expr {($core_bottom + $core_top) / 2}]
+
+proc branch_offset {level} {
+  set horizontal_splits [expr {($level + 1) / 2}]
+  set vertical_splits [expr {$level / 2}]
+  if {$level % 2} {
+    return [list [expr {$::core_width / (2 ** ($horizontal_splits + 1))}] 0]
+  }
+  return [list 0 [expr {$::core_height / (2 ** ($vertical_splits + 1))}]]
+}
+
+proc leaf_points {level x y path} {
+  if {$level == $::levels} {
+    return [list [list $path $x $y]]
+  }
+  lassign [branch_offset [expr {$level + 1}]] dx dy
+  return [concat \
+    [leaf_points [expr {$level + 1}] [expr {$x - $dx}] [expr {$y - $dy}] ${path}0] \
+    [leaf_points [expr {$level + 1}] [expr {$x + $dx}] [expr {$y + $dy}] ${path}1]]
+}
+
+# leaves that would stand inside a macro are left out
+set leaves {}
+foreach leaf [leaf_points 0 $center_x $center_y ""] {
+  lassign $leaf path x y
+  lassign [legal_point $x $y] legal_x legal_y
+  if {abs($legal_x - $x) + abs($legal_y - $y) < 0.3 * $core_width / $columns} {
+    dict set leaves $path [list $legal_x $legal_y]
+  }
+}
+puts "cts: [dict size $leaves] of [expr {$columns * $rows}] leaf positions are outside the macros"
+
+proc term_point {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+proc nearest_leaf {point {among {}}} {
+  lassign $point x y
+  set best ""
+  set best_distance 1e9
+  dict for {path leaf} $::leaves {
+    if {[llength $among] && $path ni $among} {
+      continue
+    }
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best $path
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Terms grouped by nearest leaf. A group under the minimum joins the nearest large one, because
+# a small group gets fewer stages from the tree builder and would run early.
+proc group_by_leaf {terms minimum} {
+  set groups {}
+  foreach term $terms {
+    dict lappend groups [nearest_leaf [term_point $term]] $term
+  }
+  set large {}
+  dict for {path members} $groups {
+    if {[llength $members] >= $minimum} {
+      lappend large $path
+    }
+  }
+  if {[llength $large] == 0} {
+    set sizes {}
+    dict for {path members} $groups {
+      lappend sizes [list $path [llength $members]]
+    }
+    set large [list [lindex [lsort -integer -decreasing -index 1 $sizes] 0 0]]
+  }
+  set merged {}
+  dict for {path members} $groups {
+    if {$path ni $large} {
+      set path [nearest_leaf [dict get $::leaves $path] $large]
+    }
+    dict lappend merged $path {*}$members
+  }
+  return $merged
+}
+set minimum_group 16
+
+# sinks of the core clock
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+set registers {}
+set gates {}
+set macros_on_clock {}
+foreach term [$clock_net getITerms] {
+  if {[$term isOutputSignal]} {
+    continue
+  }
+  set master [[$term getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend macros_on_clock $term
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gates [$term getInst]
+  } else {
+    lappend registers $term
+  }
+}
+dict for {path members} [group_by_leaf $registers $minimum_group] {
+  foreach term $members {
+    dict lappend sinks $path [list $term register]
+  }
+}
+set register_leaves [dict keys $sinks]
+foreach term $macros_on_clock {
+  dict lappend sinks [nearest_leaf [term_point $term] $register_leaves] [list $term macro]
+}
+
+# A clock gate whose registers lie under several leaves is cloned, one gate a leaf, so that
+# every gated net stays as compact as a leaf net. The gates are SLVT like the buffers.
+set gate_master [$db findMaster ICGx1_ASAP7_75t_SL]
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach term [$gated_net getITerms] {
+    if {![$term isOutputSignal]} {
+      lappend loads $term
+    }
+  }
+  $gate swapMaster $gate_master
+  if {[llength $loads] == 0} {
+    dict lappend sinks [nearest_leaf [term_point [$gate findITerm CLK]]] [list [$gate findITerm CLK] gate]
+    continue
+  }
+  set first 1
+  dict for {path members} [group_by_leaf $loads $minimum_group] {
+    if {$first} {
+      set inst $gate
+      set first 0
+    } else {
+      set inst [odb::dbInst_create $block $gate_master [$gate getName]_clone$clones]
+      foreach pin {ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated_net getName]_clone$clones]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach term $members {
+        $term disconnect
+        $term connect $net
+      }
+      incr clones
+    }
+    set x 0.0
+    set y 0.0
+    foreach term $members {
+      lassign [term_point $term] term_x term_y
+      set x [expr {$x + $term_x / [llength $members]}]
+      set y [expr {$y + $term_y / [llength $members]}]
+    }
+    lassign [legal_point $x $y] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    dict lappend sinks $path [list [$inst findITerm CLK] gate]
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones clones"
+
+# root buffer next to the pin, then the trunk down to the leaves
+foreach term [$clock_net getITerms] {
+  $term disconnect
+}
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set root_net [place_buffer clk_trunk_root $trunk_buffer [expr {$core_left + 1.0}] $pin_y $clock_net]
+
+set leaf_nets {}
+set register_nets {}
+set macro_pins {}
+set gate_pins {}
+proc build_trunk {level x y path net} {
+  set used 0
+  foreach leaf [dict keys $::sinks] {
+    if {[string match ${path}* $leaf]} {
+      set used 1
+    }
+  }
+  if {!$used} {
+    return
+  }
+  if {$level == $::levels && [lsearch -index 1 [dict get $::sinks $path] register] < 0
+      && [lsearch -index 1 [dict get $::sinks $path] gate] < 0} {
+    return
+  }
+  if {$level in $::buffered_levels} {
+    if {$level == 0} {
+      set name clk_trunk_center
+    } elseif {$level == $::levels} {
+      set name clk_trunk_leaf_$path
+    } else {
+      set name clk_trunk_${level}_$path
+    }
+    set net [place_buffer $name $::trunk_buffer $x $y $net]
+  }
+  if {$level == $::levels} {
+    lappend ::leaf_nets [$net getName]
+    set gates_here {}
+    foreach sink [dict get $::sinks $path] {
+      lassign $sink term kind
+      if {$kind eq "register"} {
+        $term connect $net
+        if {[lindex $::register_nets end] ne [$net getName]} {
+          lappend ::register_nets [$net getName]
+        }
+      } elseif {$kind eq "macro"} {
+        dict lappend ::macro_pins [$net getName] $term
+      } else {
+        lappend gates_here $term
+      }
+    }
+
+    # a leaf with many gates drives them through buffers of their own, to keep the slew down
+    set gates_here [lsort -real -index 0 -command {apply {{a b} {
+      expr {[lindex [term_point $a] 0] < [lindex [term_point $b] 0] ? -1 : 1}
+    }}} $gates_here]
+    if {[llength $gates_here] <= $::gates_per_net} {
+      foreach term $gates_here {
+        dict lappend ::gate_pins [$net getName] $term
+      }
+      return
+    }
+    for {set first 0} {$first < [llength $gates_here]} {incr first $::gates_per_net} {
+      set group [lrange $gates_here $first [expr {$first + $::gates_per_net - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach term $group {
+        lassign [term_point $term] term_x term_y
+        set x [expr {$x + $term_x / [llength $group]}]
+        set y [expr {$y + $term_y / [llength $group]}]
+      }
+      set gate_net [place_buffer clk_gates_${path}_[expr {$first / $::gates_per_net}] $::trunk_buffer $x $y $net]
+      foreach term $group {
+        $term connect $gate_net
+      }
+      set input [[$gate_net getFirstDriverInst] findITerm A]
+      $input disconnect
+      dict lappend ::gate_pins [$net getName] $input
+    }
+    return
+  }
+  lassign [branch_offset [expr {$level + 1}]] dx dy
+  build_trunk [expr {$level + 1}] [expr {$x - $dx}] [expr {$y - $dy}] ${path}0 $net
+  build_trunk [expr {$level + 1}] [expr {$x + $dx}] [expr {$y + $dy}] ${path}1 $net
+}
+build_trunk 0 $center_x $center_y "" $root_net
+puts "cts: [llength $leaf_nets] leaf buffers"
+
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_nets [$net getName]
+    }
+  }
+}
+puts "cts: [llength $gated_nets] gated nets"
+
+# leaf level and the ring clock tree, whose root buffer stands at its pin
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_loads [$ring_port_net getITerms]
+set pin_box [[$block findBTerm ring_clk] getBBox]
+set ring_net [place_buffer clk_ring_root $trunk_buffer [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+  [expr {$core_top - 1.0}] $ring_port_net]
+foreach term $ring_loads {
+  $term disconnect
+  $term connect $ring_net
+}
+set ring_net [$ring_net getName]
+detailed_placement
+clock_tree_synthesis -clk_nets [join [concat $register_nets $gated_nets [list $ring_net]] " "] \
+  -root_buf [lindex $leaf_buffers end] -buf_list $leaf_buffers -sink_clustering_enable \
+  -apply_ndr none
+
+# the tree builder moves the ring root towards its registers, so it goes back under the pin
+set ring_root [$block findInst clk_ring_root]
+lassign [legal_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {$core_top - 1.0}]] x y
+$ring_root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+# Clock gates go on the leaf net once the tree below it is built, so that the gate stands
+# beside the tree's root buffer. Each macro gets a buffer of its own next to its clock pins on
+# the leaf net, and is balanced to run ahead of the registers, which cuts the hold buffers on
+# the macro inputs.
+dict for {leaf_net terms} $gate_pins {
+  foreach term $terms {
+    $term connect [$block findNet $leaf_net]
+  }
+}
+set macro_nets {}
+dict for {leaf_net terms} $macro_pins {
+  foreach term $terms {
+    dict lappend by_macro [[$term getInst] getName] $term
+  }
+  dict for {name macro_terms} $by_macro {
+    lassign [term_point [lindex $macro_terms 0]] x y
+    set net [place_buffer clk_macro_$macro_count $macro_buffer $x $y [$block findNet $leaf_net]]
+    foreach term $macro_terms {
+      $term connect $net
+    }
+    lappend macro_nets [$net getName]
+    incr macro_count
+  }
+  unset by_macro
+}
+
+# The tree builder balances each net on its own, so the trees below a gate or a small leaf
+# come out early. Each early tree gets delay buffers at its root until its latest register is
+# within about one buffer delay of the latest tree.
+proc tree_registers {net {with_macros 0}} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set master [[$term getInst] getMaster]
+      if {[$master isBlock] && !$with_macros || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend found [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      } elseif {[[[$term getInst] findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[[$term getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc latest_arrival {pins} {
+  set latest -1e30
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      set paths [$vertex path_iterator rise max]
+      while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+      }
+      $paths finish
+    }
+  }
+  return $latest
+}
+
+set delay_count 0
+proc delay_tree {net count {loads {}}} {
+  if {[llength $loads] == 0} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isOutputSignal] || [string match ICG* [[$inst getMaster] getName]] || [string match clk_macro_* [$inst getName]]
+          || [string match clk_gates_* [$inst getName]]} {
+        continue
+      }
+      lappend loads $term
+    }
+  }
+  lassign [term_point [lindex $loads 0]] x y
+  set input $net
+  for {set i 0} {$i < $count} {incr i} {
+    set master $::delay_buffer
+    if {$i == $count - 1 && [llength $loads] > 1} {
+      set master $::trunk_buffer
+    }
+    set input [place_buffer clk_delay_$::delay_count $master $x $y $input]
+    incr ::delay_count
+  }
+  foreach term $loads {
+    $term disconnect
+    $term connect $input
+  }
+}
+
+set_propagated_clock [all_clocks]
+set trees {}
+foreach name [concat $register_nets $gated_nets] {
+  dict set trees $name [tree_registers [$block findNet $name]]
+}
+foreach name $macro_nets {
+  dict set trees $name [tree_registers [$block findNet $name] 1]
+}
+set delay_step 20e-12
+set previous_target 1
+foreach round {1 2 3} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set latest {}
+  dict for {name pins} $trees {
+    dict set latest $name [latest_arrival $pins]
+  }
+  set target [tcl::mathfunc::max {*}[dict values [dict remove $latest {*}$macro_nets]]]
+  if {$target > $previous_target + 3e-12} {
+    puts [format "cts: balance round %d stopped, the latest tree moved to %.1f ps" $round [expr {$target * 1e12}]]
+    break
+  }
+  set previous_target $target
+  set added 0
+  dict for {name time} $latest {
+    set goal [expr {$name in $macro_nets ? $target - $macro_lead : $target}]
+    set count [expr {int(($goal - $time) / $delay_step)}]
+    if {$count > 0 && $name in $macro_nets} {
+      set input [[$block findNet $name] getFirstDriverInst]
+      delay_tree [[$input findITerm A] getNet] $count [list [$input findITerm A]]
+      incr added $count
+    } elseif {$count > 0} {
+      delay_tree [$block findNet $name] $count
+      incr added $count
+    }
+  }
+  puts [format "cts: balance round %d, latest tree %.1f ps, earliest %.1f ps, %d delay buffers added" \
+    $round [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}[dict values [dict remove $latest {*}$macro_nets]]] * 1e12}] $added]
+  if {$added == 0} {
+    break
+  }
+}
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_constraints flow/nel/nel.sdc
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
+  -max_buffer_percent $max_repair_buffer_percent
+repair_timing -hold -hold_margin 5 -max_buffer_percent $max_repair_buffer_percent
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# figures
+estimate_parasitics -placement
+set report $build_dir/reports/cts.txt
+report_design_area
+report_tns > $report
+report_wns >> $report
+report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report
+report_checks -path_delay max -corner slow >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report
+report_checks -path_delay min -corner fast >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_place_figures $build_dir/reports/cts_figures.txt
+
+write_db $build_dir/4_cts.odb

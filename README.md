@@ -18,9 +18,11 @@ Placed database of run P4t (`FWD_DEPTH` = 4, full scan), power straps hidden, dr
 ## Status
 
 The block is **not signed off**. The RTL, the testbench, the reference model and
-the flow through scan insertion and placement are complete at full size. Clock
-tree, routing, GDS and the whole sign-off run are not done yet, so every layout
-and timing target below that needs them is open. The layout figures come from
+the flow through scan insertion and placement are complete at full size. The
+clock tree, routing and GDS stages have run once, as a trial on an earlier
+netlist (run T6, `FWD_DEPTH` 6 without scan), and miss the clock and hold
+targets there. The whole sign-off run has not been done, so every layout
+target below that needs it is open. The layout figures come from
 run P4t at commit 2f053fb, the bench figures from the `signoff` runs of the
 same RTL.
 
@@ -34,13 +36,13 @@ same RTL.
 | Starting utilization | 53% | 53.0% with scan flops | P4t |
 | Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | placed WNS +56.7 ps, ideal clocks | P4t |
 | Ring clock | 200 MHz, 150 ps uncertainty | met at placement | P4t |
-| Hold at FF | 8 ps uncertainty | -14.6 ps before the clock tree, not repaired | P4t |
+| Hold at FF | 8 ps uncertainty | -14.6 ps before the clock tree (P4t); -31.4 ps extracted on the trial layout | P4t, T6 |
 | Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | in the SDC, early sign-off `sdc` passes | CI |
 | SLVT share | at most 35% of cells | 4.4% | P4t |
 | Maximum transition | 150 ps data, 75 ps clock at SS | 25 pins over at placement, worst 176 ps (a scan-in pin) | P4t |
-| Core skew | 80 ps | not measured, no clock tree | |
-| Insertion delay | 350 ps | not measured | |
-| Clock trunk on M6 and M7 | at least 90% | not built | |
+| Core skew | 80 ps | 87.0 ps extracted on the trial layout (fails) | T6 |
+| Insertion delay | 350 ps | 357.4 ps on the trial layout (fails) | T6 |
+| Clock trunk on M6 and M7 | at least 90% | 90.2% | T6 |
 | Static IR drop | 3% per rail | not measured | |
 | Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes | P4s, P4t |
 | Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage, mutants pass | CI |
@@ -69,6 +71,9 @@ the block off.
 | `make depths` | forwarding and guard cases at `FWD_DEPTH` 6 and 8 |
 | `make model-test` | the reference model's own checks |
 | `make picture` | the layout picture above, from the placed database |
+| `make cts route final` | clock trunk and tree, routing, fill and GDS (trial stages, run T6) |
+| `make views` | LEF, Liberty per corner, netlist, SPEF and SDC into `build/nel/views/` |
+| `make signoff` | every stage to GDS, then `signoff run` and the clock and SLVT scripts |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 Each flow stage is redone only when the content of its inputs changes. `build/`
