@@ -45,12 +45,12 @@ same RTL.
 | Clock trunk on M6 and M7 | at least 90% | 90.2% | T6 |
 | Static IR drop | 3% per rail | not measured | |
 | Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes | P4s, P4t |
-| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench, coverage, mutants pass | CI |
+| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench and mutants pass in CI; coverage passes (`runs/bench.rst`); the rest not run | CI |
 
 Known weaknesses: the register names are lost in synthesis; the placement
-report shows stale slews on the test-enable nets (`runs/scan.rst`); no case of the reference model
-reaches an overdue entry (the `buffer_full` run covers it by invariants only);
-mutants that survive are listed in `runs/bench.rst`.
+report shows stale slews on the test-enable nets (`runs/scan.rst`); no case of
+the reference model reaches an overdue entry (the `buffer_full` run covers it
+by invariants only); the mutants that survive are listed in `runs/bench.rst`.
 
 ## Tools
 
