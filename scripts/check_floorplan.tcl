@@ -47,7 +47,10 @@ if {abs($aspect - $die_aspect) > 0.005 * $die_aspect} {
 }
 verdict aspect $problems [format "die %.3f x %.3f um, %.4f:1" [um [$die dx]] [um [$die dy]] $aspect]
 
-# macros: designed orientation and flush edges
+# macros: designed orientation, flush edges and pins on the M4 tracks
+set m4_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_grid 0]
+set m4_pitch [expr {[lindex $m4_grid 1] - $m4_origin}]
 set problems {}
 set macros {}
 foreach inst [$block getInsts] {
@@ -62,14 +65,24 @@ foreach inst [$block getInsts] {
     lappend problems "[$inst getName] is [$inst getOrient], designed $wanted"
   }
   set north [expr {[lindex $slot 0] eq "table" && [lindex $slot 1] == 1}]
-  if {$north && [$box yMax] != [$core yMax] || !$north && [$box yMin] != [$core yMin]} {
+  set north_gap [expr {[$core yMax] - [$box yMax]}]
+  if {$north && ($north_gap < 0 || $north_gap >= $m4_pitch) || !$north && [$box yMin] != [$core yMin]} {
     lappend problems "[$inst getName] is not flush with the [expr {$north ? "north" : "south"}] core edge"
+  }
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pin_box [$term getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch != 0} {
+      lappend problems "[$inst getName]/[[$term getMTerm] getName] is off the M4 tracks"
+    }
   }
 }
 if {[llength $macros] != 10} {
   lappend problems "[llength $macros] macros, not 10"
 }
-verdict macros $problems "[llength $macros] macros in their designed orientation, flush with their edges"
+verdict macros $problems "[llength $macros] macros in their designed orientation, flush with their edges, pins on the M4 tracks"
 
 # keep-outs: no row and no cell within the halo of a macro
 set halo [expr {round($macro_halo * [$block getDefUnits])}]

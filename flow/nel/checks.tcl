@@ -120,7 +120,9 @@ proc check_macros {} {
   set die [$block getDieArea]
   set dbu [$block getDefUnits]
   set step_x [expr {round($::grid_x * $dbu)}]
-  set step_y [expr {round($::grid_y * $dbu)}]
+  set m4_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set m4_origin [lindex $m4_grid 0]
+  set m4_pitch [expr {[lindex $m4_grid 1] - $m4_origin}]
   set problems {}
   set boxes {}
   foreach inst [$block getInsts] {
@@ -135,9 +137,19 @@ proc check_macros {} {
     if {[$inst getOrient] ni {R0 MY MX R180}} {
       lappend problems "$name is turned [$inst getOrient], so its M4 pins would run vertical"
     }
-    if {([$box xMin] - [$die xMin]) % $step_x || ([$box yMin] - [$die yMin]) % $step_y} {
-      lappend problems [format "%s at (%.3f %.3f) is off the %g x %g um macro grid" $name \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] $::grid_x $::grid_y]
+    if {([$box xMin] - [$die xMin]) % $step_x} {
+      lappend problems [format "%s at x %.3f is off the %g um macro grid" $name \
+        [expr {[$box xMin] / double($dbu)}] $::grid_x]
+    }
+
+    # in y the pins must sit on the M4 tracks, which a macro mirrored in y meets half a pitch off
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+        set pin_box [$term getBBox]
+        if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_pitch} {
+          lappend problems "$name/[[$term getMTerm] getName] is off the M4 tracks"
+        }
+      }
     }
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend problems "$name is not inside the core"

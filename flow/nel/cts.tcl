@@ -514,7 +514,7 @@ read_constraints flow/nel/nel.sdc
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_all
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
   -max_buffer_percent $max_repair_buffer_percent
 repair_timing -hold -hold_margin 5 -max_buffer_percent $max_repair_buffer_percent

@@ -2,11 +2,19 @@ source flow/nel/setup.tcl
 load_design synth
 check_constrained $build_dir/reports/floorplan_check_setup.txt
 
-# scan flops before the sizing, so the core is sized for them
+# scan flops first, so that the starting utilization counts them
 source flow/nel/scan.tcl
 scan_swap
 
-# size from the synthesized cells and the macros
+# The outline was fixed at RTL freeze from 8,907.8 um2 of cells with scan flops and 7,833.2 um2
+# of macros at 53% utilization. The core height is a multiple of 2.16 um, where the rows and the
+# macros' M4 pin tracks meet, and the side margins take up the rest of the 2:1 die.
+set die_width 259.200
+set die_height 129.600
+set die [list 0 0 $die_width $die_height]
+set core [list 3.510 2.160 255.690 127.440]
+
+# starting utilization of this netlist on the frozen outline
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -19,32 +27,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# The die is exactly 2:1. Rows and the M4 tracks of the macro pins meet every 2.16 um, so the
-# core height is a multiple of that, which keeps the north regfiles flush and on track. The
-# left and right margin then take up the rest, so the utilization comes out exact.
-set step $core_height_step
-set m $core_margin
-set a $die_aspect
-set root [expr {sqrt((2 * $m * ($a + 1)) ** 2 - 4 * $a * (4 * $m * $m - $core_target))}]
-set die_height [expr {(2 * $m * ($a + 1) + $root) / (2 * $a)}]
-set core_height [expr {round(($die_height - 2 * $m) / $step) * $step}]
-while 1 {
-  set die_height [expr {$core_height + 2 * $m}]
-  set die_width [expr {$a * $die_height}]
-  set side_margin [expr {floor(($die_width - $core_target / $core_height) / 2 / $grid_x) * $grid_x}]
-  if {$side_margin >= $m / 2} {
-    break
-  }
-  set core_height [expr {$core_height + $step}]
-}
-set die [list 0 0 $die_width $die_height]
-set core [list $side_margin $m [expr {$die_width - $side_margin}] [expr {$die_height - $m}]]
-set core_area [expr {($die_width - 2 * $side_margin) * $core_height}]
-
+lassign $core core_left core_bottom core_right core_top
+set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
-  $cell_area $macro_area [expr {$die_width - 2 * $side_margin}] $core_height $core_area $die_width $die_height]
+  $cell_area $macro_area [expr {$core_right - $core_left}] [expr {$core_top - $core_bottom}] $core_area \
+  $die_width $die_height]
 puts [format "floorplan: starting utilization %.2f%% (target %.0f%%)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $core_utilization}]]
 

@@ -50,13 +50,40 @@ set spill_height [expr {[$spill_master getHeight] / double($dbu)}]
 # face each other across a pin channel that holds the bank's address, read-data and write
 # registers, and the banks stand back to back. The north row is mirrored in y so that its
 # clock and control pins, at the top of the regfile, face the spine like the south row's.
+# Mirrored in y, the north row's M4 pins fall 24 nm off the M4 tracks, where the router cannot
+# reach some of them, so that row is lowered by the offset of its first signal pin.
+set m4_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set m4_origin [lindex $m4_grid 0]
+set m4_pitch [expr {[lindex $m4_grid 1] - $m4_origin}]
+proc track_offset {inst} {
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$term getBBox]
+      return [expr {(([$box yMin] + [$box yMax]) / 2 - $::m4_origin) % $::m4_pitch}]
+    }
+  }
+  error "macros: [$inst getName] has no signal pin"
+}
+proc put_north {inst x} {
+  put_macro $inst $x [expr {$::core_top - $::table_height}]
+  set offset [track_offset $inst]
+  if {$offset != 0} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y - $offset}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-48s lowered by %d nm onto the M4 tracks" [$inst getName] \
+      [expr {round($offset * 1000.0 / [[ord::get_db_block] getDefUnits])}]]
+  }
+}
+
 set x [snap_up [expr {$core_left + $west_zone}] $grid_x]
 foreach bank {0 1} {
   set right_x [snap_up [expr {$x + $table_width + $table_channel}] $grid_x]
   put_macro [dict get $table 0${bank}0] $x $core_bottom
   put_macro [dict get $table 0${bank}1] $right_x $core_bottom
-  put_macro [dict get $table 1${bank}0] $x [expr {$core_top - $table_height}]
-  put_macro [dict get $table 1${bank}1] $right_x [expr {$core_top - $table_height}]
+  put_north [dict get $table 1${bank}0] $x
+  put_north [dict get $table 1${bank}1] $right_x
   set x [snap_up [expr {$right_x + $table_width}] $grid_x]
 }
 set table_end $x

@@ -22,7 +22,15 @@ set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
 # scan_en and test_mode are static: 0 in functional operation, 1 while the chains shift
-set_case_analysis [expr {$nel_mode eq "shift"}] [get_ports {test_mode scan_en}]
+if {$nel_grade eq "flow"} {
+  # The flow leaves scan_en free, so that the shift paths into the scan inputs get their hold
+  # repair with the functional clock. scan_en is then timed like an event input, which is
+  # stricter than its static use needs.
+  set_case_analysis 0 [get_ports test_mode]
+  set_input_delay 400 -clock clk [get_ports scan_en]
+} else {
+  set_case_analysis [expr {$nel_mode eq "shift"}] [get_ports {test_mode scan_en}]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -21,12 +21,12 @@ foreach inst [$block getInsts] {
 }
 set north_start [expr {$table_east + $macro_halo}]
 
-# clock pins: clk mid-west on M6, where the trunk starts, ring_clk mid-north
-set clock_pin_size {0.064 0.064}
+# Clock pins: clk mid-west on M6, where the trunk starts, ring_clk mid-north. Each is one
+# minimum-width wire across, since M6 allows only a few wire widths (0.064 um is none of them).
 place_pin -pin_name clk -layer M6 -location [list 0 [expr {$die_height / 2}]] \
-  -pin_size $clock_pin_size -force_to_die_boundary
+  -pin_size {0.192 0.032} -force_to_die_boundary
 place_pin -pin_name ring_clk -layer M5 -location [list [expr {($north_start + $die_width) / 2}] $die_height] \
-  -pin_size $clock_pin_size -force_to_die_boundary
+  -pin_size {0.024 0.192} -force_to_die_boundary
 
 # signal pins by edge
 set west [lsearch -all -inline -not -exact [port_names $west_ports] clk]

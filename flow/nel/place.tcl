@@ -15,11 +15,7 @@ estimate_parasitics -placement
 # port buffers, then slew, capacitance and fanout at both corners
 buffer_ports -inputs -outputs
 
-# the test enables are constant in functional timing and the resizer leaves
-# constant nets alone, so the case analysis is lifted while their slew is repaired
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_design_all
 detailed_placement
 estimate_parasitics -placement
 

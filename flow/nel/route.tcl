@@ -2,35 +2,6 @@ source flow/nel/setup.tcl
 set ::clock_tree_built 1
 load_design 4_cts
 
-# The north regfiles are mirrored in y, which puts their M4 pins half a track off the M4 grid,
-# and the router then cannot reach some of them (DRT-0255). Such a macro is moved onto the
-# grid here, by half a track at most. The floorplan should place it there.
-set block [ord::get_db_block]
-set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-set track_origin [lindex $m4_tracks 0]
-set track_pitch [expr {[lindex $m4_tracks 1] - $track_origin}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
-      break
-    }
-  }
-  set box [$term getBBox]
-  set offset [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_pitch}]
-  if {$offset == 0} {
-    continue
-  }
-  set shift [expr {$offset <= $track_pitch / 2 ? -$offset : $track_pitch - $offset}]
-  lassign [$inst getLocation] x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x [expr {$y + $shift}]
-  $inst setPlacementStatus FIRM
-  puts "route: [$inst getName] moved [expr {$shift / double([$block getDefUnits])}] um onto the M4 tracks"
-}
-
 # signals on M2 to M7, clock trunks on the grade's trunk layers, M8 and M9 left to the grid
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $grade_trunk_layers -]
 set_wire_rc -clock -layer [lindex $grade_trunk_layers 0]
@@ -43,6 +14,24 @@ set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
 # global route, stopping on any overflow
 set congestion $build_dir/reports/route_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
+
+# Repair with the routed parasitics. Hold keeps 20 ps of margin, because extraction moved the
+# clock arrivals by up to 40 ps against these estimates in the trial run.
+proc reroute_moved {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::build_dir/reports/route_congestion_incremental.rpt
+}
+estimate_parasitics -global_routing
+repair_design_all
+reroute_moved
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
+  -max_buffer_percent $max_repair_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_repair_buffer_percent
+reroute_moved
+global_connect
+check_placement -verbose
 estimate_parasitics -global_routing
 set report $build_dir/reports/global_route.txt
 report_tns > $report

@@ -60,9 +60,7 @@ set abc_load_ff 3.9
 set core_utilization 0.53
 set die_aspect 2.0
 set core_margin 2.16
-set core_height_step 2.16
 set grid_x 0.054
-set grid_y 0.048
 set macro_halo 1.08
 set west_zone 21.6
 set table_channel 16.2
@@ -90,6 +88,7 @@ set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
 set power_only_layers {M8 M9}
+set route_hold_margin 20
 
 # power grid
 set supply_net VDD

@@ -45,3 +45,11 @@ proc load_design {stage} {
 
   read_constraints flow/nel/nel.sdc
 }
+
+# The resizer leaves constant nets alone, so the case analysis on test_mode is lifted while
+# slew, capacitance and fanout are repaired, or the test-enable nets keep their slew.
+proc repair_design_all {} {
+  unset_case_analysis [get_ports test_mode]
+  repair_design
+  set_case_analysis 0 [get_ports test_mode]
+}
