@@ -45,7 +45,7 @@ check-floorplan: place
 clean-flow:
 	rm -rf $(BUILD)
 
-.PHONY: ci model-test depths
+.PHONY: ci model-test depths four-state
 
 ci:
 	scripts/ci.sh
@@ -55,6 +55,9 @@ model-test:
 
 depths:
 	tests/run_depths.sh
+
+four-state:
+	scripts/four_state.sh
 
 -include flow/backend.mk
 

@@ -43,7 +43,7 @@ Port                Dir    Width  Clock         Edge   Function
 ``ring_o_data``     out    32     ``ring_clk``  north  ring word
 ==================  =====  =====  ============  =====  ============================================
 
-The parameter ``FWD_DEPTH`` (6, accepted 4 to 8) changes neither the ports
+The parameter ``FWD_DEPTH`` (4, accepted 4 to 8) changes neither the ports
 nor their timing.
 
 Events and pass-through

@@ -553,14 +553,25 @@ The outline is a 2:1 rectangle with a starting utilization of 53%, counting
 cells and macros. With a cell area ``A`` the core area is
 ``(A + 7,833 um2) / 0.53``, where 7,833 um2 is eight 8.36 x 33.6 um table
 macros and two 33.25 x 84.0 um buffer macros. The first proposal was about
-216 x 108 um, from an early estimate of ``A`` = 4,530 um2. The synthesized
-netlist at ``FWD_DEPTH`` = 4 has ``A`` = 7,934 um2, which gives a core of
-246.0 x 121.0 um and a die of 250.56 x 125.28 um (run P4). The core height is a
-multiple of 2.16 um, where the rows and the macros' pin tracks line up. The
-outline is fixed at RTL freeze from the synthesized area with scan flops by
-the same formula. The macro positions below were worked out for the first
-proposal, and the floorplan script places the macros by the same rules on the
-measured outline.
+216 x 108 um, from an early estimate of ``A`` = 4,530 um2.
+
+The outline was fixed at RTL freeze from the synthesized netlist at
+``FWD_DEPTH`` = 4 with its scan flops, where ``A`` = 8,907.8 um2. The core
+height is a multiple of 2.16 um, where the rows and the macros' M4 pin tracks
+line up, and the die margin is 2.16 um at the north and south edges. The side
+margins take up the rest of the 2:1 die.
+
+=====================  ==========================  ==============
+Outline                Size                        Area
+=====================  ==========================  ==============
+Die                    259.200 x 129.600 um        33,592.3 um2
+Core                   252.180 x 125.280 um        31,593.1 um2
+Core origin            (3.510, 2.160) um
+Starting utilization   52.99%
+=====================  ==========================  ==============
+
+The macro positions below were worked out for the first proposal, and the
+floorplan script places the macros by the same rules on the fixed outline.
 
 Macro placement
 ~~~~~~~~~~~~~~~

@@ -1,7 +1,6 @@
-SIGNOFF_OUT := build/signoff/nel
 SELFTEST := $(BUILD)/selftest
 
-.PHONY: cts route final views signoff measure clock-report vt-report measure-selftest
+.PHONY: cts route final views signoff measure clock-report vt-report power-sources measure-selftest
 
 cts: place
 	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/place.sha256 $(BUILD)/grade/flow.tcl \
@@ -24,18 +23,20 @@ views: final
 	  $(OPENROAD_SCRIPTS) flow/nel/views.tcl \
 	  -- sh -c 'for corner in fast typical slow; do NEL_VIEW_CORNER=$$corner $(OPENROAD) flow/nel/views.tcl || exit 1; done'
 
-# sign-off, then the targets that it does not measure
-signoff: final
-	signoff run signoff/nel.toml --out $(SIGNOFF_OUT)
-	$(MAKE) measure
+# sign-off, the hand-off views and the own scripts for the targets that it does not measure
+signoff: final views
+	scripts/signoff.sh
 
 measure: clock-report vt-report
 
 clock-report:
-	$(OPENROAD) scripts/clock_report.tcl
+	for corner in slow typical fast; do NEL_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; done
 
 vt-report:
 	$(OPENROAD) scripts/vt_report.tcl
+
+power-sources: floorplan
+	$(OPENROAD) scripts/power_sources.tcl
 
 # each measurement must fail on a bad input: a trunk with a weak centre buffer, and a tightened SLVT limit
 measure-selftest: final

@@ -24,12 +24,13 @@ step() {
 # function checks run beside the flow, which takes the longest
 step model python3 model/nel_model.py --self-test
 (
-  signoff run signoff/nel.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci > build/ci/signoff.log 2>&1
+  signoff run signoff/nel.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci > build/ci/signoff.log 2>&1
   echo $? > build/ci/signoff.rc
 ) &
 function_checks=$!
 
 step depths tests/run_depths.sh
+step four-state scripts/four_state.sh
 step place make place NUM_CORES=4
 step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
 step floorplan make check-floorplan

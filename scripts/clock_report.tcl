@@ -1,7 +1,13 @@
 source flow/nel/settings.tcl
 
 set database [expr {[info exists ::env(NEL_DB)] ? $::env(NEL_DB) : "$build_dir/6_final.odb"}]
-set report_file [expr {[info exists ::env(NEL_CLOCK_REPORT)] ? $::env(NEL_CLOCK_REPORT) : "$build_dir/reports/clock_report.txt"}]
+# one corner a session, as sign-off times it; skew and insertion are targets at the slow corner
+# and are reported at the others, clock slew is judged at every corner
+set corner [expr {[info exists ::env(NEL_CORNER)] ? $::env(NEL_CORNER) : "slow"}]
+if {$corner ni {slow typical fast}} {
+  error "clock_report: corner $corner is not slow, typical or fast"
+}
+set report_file [expr {[info exists ::env(NEL_CLOCK_REPORT)] ? $::env(NEL_CLOCK_REPORT) : "$build_dir/reports/clock_report_$corner.txt"}]
 
 # targets, which a NEL_LIMIT_ variable may tighten for a test but never relax
 proc limit {name value direction} {
@@ -20,10 +26,9 @@ set insertion_limit [limit insertion_ps 350 max]
 set trunk_limit [limit trunk_pct 90 min]
 set slew_limit [limit clock_slew_ps 75 max]
 
-# slow corner alone, as sign-off times it
 suppress_message STA 1212
 foreach tag [list {*}$vt_tags $driver_vt_tag] {
-  foreach lib [kit_libs slow $tag] {
+  foreach lib [kit_libs $corner $tag] {
     read_liberty $lib
   }
 }
@@ -120,10 +125,10 @@ proc pin_name {term} {
 
 foreach mode {func shift} {
   set ::env(SIGNOFF_MODE) $mode
-  set ::env(SIGNOFF_ROLE) slow
+  set ::env(SIGNOFF_ROLE) $corner
   set ::clock_tree_built 1
   read_sdc flow/nel/nel.sdc
-  record "mode $mode, slow corner, [expr {$routed ? "extracted" : "estimated"} ] parasitics"
+  record "mode $mode, $corner corner, [expr {$routed ? "extracted" : "estimated"} ] parasitics"
   if {!$routed} {
     set_wire_rc -clock -layer [lindex $::grade_trunk_layers 0]
     estimate_parasitics -placement
@@ -171,9 +176,12 @@ foreach mode {func shift} {
     set late_pin [lindex [dict keys $times] [lsearch -exact -real [dict values $times] $late]]
     record [format "  %s: %d clock pins, earliest %.1f ps at %s, latest %.1f ps at %s" $what \
       [dict size $times] [expr {$early * 1e12}] $early_pin [expr {$late * 1e12}] $late_pin]
-    if {$what eq "registers"} {
+    if {$what eq "registers" && $corner eq "slow"} {
       check "$mode skew over the registers (ps)" [expr {($late - $early) * 1e12}] $skew_limit max
       check "$mode insertion delay (ps)" [expr {$late * 1e12}] $insertion_limit max
+    } elseif {$what eq "registers"} {
+      record [format "  skew over the registers %.1f ps, insertion delay %.1f ps" \
+        [expr {($late - $early) * 1e12}] [expr {$late * 1e12}]]
     } else {
       record [format "  skew with the macro clock pins %.1f ps" [expr {($late - $early) * 1e12}]]
     }
@@ -204,7 +212,7 @@ foreach mode {func shift} {
   foreach {name slew} [lrange [lsort -stride 2 -index 1 -real -decreasing $over] 0 9] {
     record [format "    %.1f ps at %s" [expr {$slew * 1e12}] $name]
   }
-  check "$mode clock slew (ps)" [expr {$worst * 1e12}] $slew_limit max
+  check "$mode $corner clock slew (ps)" [expr {$worst * 1e12}] $slew_limit max
 }
 
 # trunk wire by layer, from the root buffer to the leaf buffers

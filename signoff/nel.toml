@@ -1,4 +1,4 @@
-include = "signoff/nel.limits.toml"
+include = ["signoff/nel.limits.toml", "signoff/nel.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/.." || exit 2
+
+logs=build/signoff/steps
+mkdir -p "$logs"
+openroad_run=(openroad -no_init -no_splash -exit -threads "${NUM_CORES:-4}")
+passed=0
+failed=0
+
+step() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 20 "$log"
+  fi
+}
+
+# the feed points in the sign-off configuration must be those of this floorplan
+power_sources() {
+  NEL_DB=build/nel/2_floorplan.odb NEL_POWER_SOURCES=build/nel/reports/nel.power.toml \
+    "${openroad_run[@]}" scripts/power_sources.tcl || return 1
+  diff <(grep -v '^#' signoff/nel.power.toml) <(grep -v '^#' build/nel/reports/nel.power.toml)
+}
+
+# the sign-off command runs beside the own scripts, which take much less time
+(
+  signoff run signoff/nel.toml --out build/signoff/nel > "$logs/signoff.log" 2>&1
+  echo $? > "$logs/signoff.rc"
+) &
+signoff_job=$!
+
+step power-sources power_sources
+for corner in slow typical fast; do
+  step clock-$corner env NEL_CORNER=$corner "${openroad_run[@]}" scripts/clock_report.tcl
+done
+step vt "${openroad_run[@]}" scripts/vt_report.tcl
+step scan-shift scripts/scan_shift.py --netlist build/nel/6_final.v --work build/nel/scan_shift_final
+step four-state scripts/four_state.sh
+
+wait $signoff_job
+tail -n 40 "$logs/signoff.log"
+if [ "$(cat "$logs/signoff.rc")" = 0 ]; then
+  passed=$((passed + 1))
+  echo "pass signoff ($(tail -n 1 "$logs/signoff.log"))"
+else
+  failed=$((failed + 1))
+  echo "FAIL signoff"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" = 0 ]
