@@ -36,7 +36,7 @@ the covering run passes, and says "not run" until then.
      - high
      - While the core reset is asserted a row counter clears the valid bit of
        every row in 128 cycles. The core reset lasts at least 160 cycles.
-     - resets
+     - resets, and the four-state run on the RTL (``scripts/four_state.sh``)
      - passes
    * - R3
      - A node busy with a four-phase access lost the requests that arrived

@@ -32,7 +32,7 @@ power_sources() {
 
 # the sign-off command runs beside the own scripts, which take much less time
 (
-  signoff run signoff/nel.toml --out build/signoff/nel > "$logs/signoff.log" 2>&1
+  signoff run signoff/nel.toml --out build/signoff/nel ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1
   echo $? > "$logs/signoff.rc"
 ) &
 signoff_job=$!

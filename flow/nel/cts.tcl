@@ -138,8 +138,11 @@ proc nearest_leaf {point {among {}}} {
   return $best
 }
 
-# Terms grouped by nearest leaf. A group under the minimum joins the nearest large one, because
-# a small group gets fewer stages from the tree builder and would run early.
+# Terms grouped by nearest leaf. A group under the minimum joins the nearest large one next to
+# it, because a small group gets fewer stages from the tree builder and would run early. A group
+# with no large neighbour stays alone and is balanced by delay buffers, since one gate clone
+# that gathered a whole row of small groups spanned 180 um and ran 50 ps late.
+set merge_distance [expr {1.3 * max($core_width / $columns, $core_height / $rows)}]
 proc group_by_leaf {terms minimum} {
   set groups {}
   foreach term $terms {
@@ -161,7 +164,12 @@ proc group_by_leaf {terms minimum} {
   set merged {}
   dict for {path members} $groups {
     if {$path ni $large} {
-      set path [nearest_leaf [dict get $::leaves $path] $large]
+      lassign [dict get $::leaves $path] x y
+      set nearest [nearest_leaf [list $x $y] $large]
+      lassign [dict get $::leaves $nearest] large_x large_y
+      if {abs($large_x - $x) + abs($large_y - $y) <= $::merge_distance} {
+        set path $nearest
+      }
     }
     dict lappend merged $path {*}$members
   }

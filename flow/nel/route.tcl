@@ -15,8 +15,11 @@ set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
 set congestion $build_dir/reports/route_congestion.rpt
 global_route -congestion_iterations 30 -congestion_report_file $congestion -verbose
 
-# Repair with the routed parasitics. Hold keeps 20 ps of margin, because extraction moved the
-# clock arrivals by up to 40 ps against these estimates in the trial run.
+# Repair with the routed parasitics. Setup keeps 10 ps of margin, because an input path lost
+# 14 ps from these estimates to extraction in the first full run. Hold keeps 5 ps, since a
+# larger margin puts a buffer on nearly every one of the 13,000 scan connections.
+set route_setup_margin 10
+set route_hold_margin 5
 proc reroute_moved {} {
   global_route -start_incremental
   detailed_placement
@@ -26,7 +29,7 @@ estimate_parasitics -global_routing
 repair_design_all
 reroute_moved
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
   -max_buffer_percent $max_repair_buffer_percent
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_repair_buffer_percent
 reroute_moved

@@ -88,7 +88,6 @@ set min_signal_layer M2
 set max_signal_layer M7
 set min_clock_layer M4
 set power_only_layers {M8 M9}
-set route_hold_margin 20
 
 # power grid
 set supply_net VDD
