@@ -32,6 +32,10 @@ hierarchy -check -top $design
 synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 
+# Flops are named after the register they hold, because flattening leaves them with generated
+# names, which the crossing list and the reports then cannot use.
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 # flops: LVT only, DFFHQx4 excluded because it has no scan twin
 dfflibmap -liberty [lindex [kit_libs slow [lindex $vt_tags 0]] 3] {*}$dont_use
 opt
