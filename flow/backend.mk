@@ -1,6 +1,6 @@
 SELFTEST := $(BUILD)/selftest
 
-.PHONY: cts route final views signoff measure clock-report vt-report power-sources measure-selftest
+.PHONY: cts route eco final views signoff measure clock-report vt-report power-sources measure-selftest
 
 cts: place
 	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/place.sha256 $(BUILD)/grade/flow.tcl \
@@ -12,8 +12,14 @@ route: cts
 	  $(OPENROAD_SCRIPTS) flow/nel/route.tcl \
 	  -- $(OPENROAD) flow/nel/route.tcl
 
-final: route
-	@$(STAGE) final $(BUILD)/6_final.gds $(BUILD)/route.sha256 \
+# the last slew, setup and hold misses, repaired on the routed database with extracted wires
+eco: route
+	@$(STAGE) eco $(BUILD)/5_eco.odb $(BUILD)/route.sha256 \
+	  $(OPENROAD_SCRIPTS) flow/nel/eco.tcl flow/nel/extract.tcl \
+	  -- $(OPENROAD) flow/nel/eco.tcl
+
+final: eco
+	@$(STAGE) final $(BUILD)/6_final.gds $(BUILD)/eco.sha256 \
 	  $(OPENROAD_SCRIPTS) flow/nel/final.tcl \
 	  -- $(OPENROAD) flow/nel/final.tcl
 

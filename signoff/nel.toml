@@ -36,3 +36,24 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings, all between the core and the ring node
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset pin, sampled by the two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "ring reset pin, sampled by the two-flop ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_handshake.u_request_sync.async_in_reg", "u_control.u_handshake.u_ack_sync.async_in_reg", "u_reset_sync.stage2_reg"]
+reason = "request and acknowledge of the four-phase ring access, and the core reset as the ring node sees it, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.request_addr*", "u_control.u_handshake.request_wdata*", "u_control.u_handshake.request_write_reg", "u_control.read_data*"]
+reason = "held by the four-phase handshake: the core captures the request fields only after the synchronized request, and the ring node reads the data only after the synchronized acknowledge"

@@ -1,6 +1,6 @@
 source flow/nel/setup.tcl
 set ::clock_tree_built 1
-load_design 5_route
+load_design 5_eco
 
 # database, DEF and netlist, written before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
@@ -56,6 +56,8 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+# the databases are written, so filler can leave the session before the figures count cells
+remove_fillers
 set report $build_dir/reports/final.txt
 report_design_area
 report_tns > $report
