@@ -23,6 +23,7 @@ step() {
 
 # function checks run beside the flow, which takes the longest
 step model python3 model/nel_model.py --self-test
+step macro-libs python3 scripts/macro_libs.py
 (
   signoff run signoff/nel.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci > build/ci/signoff.log 2>&1
   echo $? > build/ci/signoff.rc

@@ -182,6 +182,8 @@ foreach mode {func shift} {
     } elseif {$what eq "registers"} {
       record [format "  skew over the registers %.1f ps, insertion delay %.1f ps" \
         [expr {($late - $early) * 1e12}] [expr {$late * 1e12}]]
+    } elseif {$corner eq "slow"} {
+      check "$mode skew with the macro clock pins (ps)" [expr {($late - $early) * 1e12}] $skew_limit max
     } else {
       record [format "  skew with the macro clock pins %.1f ps" [expr {($late - $early) * 1e12}]]
     }

@@ -1,11 +1,14 @@
 source flow/nel/settings.tcl
 
-# Writes the IR-drop feed points of the bump model in the plan (each rail on its own 50 um
-# grid, VSS shifted by 25 um in x and y), each moved onto the nearest M9 strap of its net.
+# Writes the IR-drop feed points of the bump model in the plan: each rail has its own 50 um grid
+# of bumps, VSS shifted by 25 um in x and y, and each bump feeds the M9 straps of its rail under
+# its 16 um pad, at points 2 um apart.
 set source_db [expr {[info exists ::env(NEL_DB)] ? $::env(NEL_DB) : "$build_dir/2_floorplan.odb"}]
 set output [expr {[info exists ::env(NEL_POWER_SOURCES)] ? $::env(NEL_POWER_SOURCES) : "signoff/nel.power.toml"}]
 set bump_pitch 50.0
 set rail_offsets [list $supply_net 12.5 $ground_net 37.5]
+set pad_half 8.0
+set point_step 2.0
 
 read_db $source_db
 set block [ord::get_db_block]
@@ -28,22 +31,46 @@ dict for {net_name offset} $rail_offsets {
   set points {}
   for {set x $offset} {$x * $dbu < [$die xMax]} {set x [expr {$x + $bump_pitch}]} {
     for {set y $offset} {$y * $dbu < [$die yMax]} {set y [expr {$y + $bump_pitch}]} {
+
+      # the straps of the rail under the pad, or the nearest one where none passes under it
+      set under {}
       set best {}
       foreach strap $straps {
         lassign $strap x0 y0 x1 y1
-        if {$x1 - $x0 < $y1 - $y0} {
-          set px [expr {($x0 + $x1) / 2.0}]
-          set py [expr {min(max($y * $dbu, $y0), $y1)}]
-        } else {
-          set px [expr {min(max($x * $dbu, $x0), $x1)}]
-          set py [expr {($y0 + $y1) / 2.0}]
+        set vertical [expr {$x1 - $x0 < $y1 - $y0}]
+        set across [expr {$vertical ? ($x0 + $x1) / 2.0 - $x * $dbu : ($y0 + $y1) / 2.0 - $y * $dbu}]
+        if {abs($across) <= $pad_half * $dbu} {
+          lappend under $strap
         }
-        set distance [expr {hypot($px - $x * $dbu, $py - $y * $dbu)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $px $py]
+        if {$best eq "" || abs($across) < [lindex $best 0]} {
+          set best [list [expr {abs($across)}] $strap]
         }
       }
-      lappend points [format {["M9", %.3f, %.3f]} [expr {[lindex $best 1] / $dbu}] [expr {[lindex $best 2] / $dbu}]]
+      if {[llength $under] == 0} {
+        set under [list [lindex $best 1]]
+      }
+
+      # points every 2 um along each such strap over the length of the pad
+      foreach strap $under {
+        lassign $strap x0 y0 x1 y1
+        set vertical [expr {$x1 - $x0 < $y1 - $y0}]
+        for {set along [expr {-$pad_half}]} {$along <= $pad_half} {set along [expr {$along + $point_step}]} {
+          if {$vertical} {
+            set px [expr {($x0 + $x1) / 2.0}]
+            set py [expr {($y + $along) * $dbu}]
+            if {$py < $y0 || $py > $y1} {
+              continue
+            }
+          } else {
+            set px [expr {($x + $along) * $dbu}]
+            set py [expr {($y0 + $y1) / 2.0}]
+            if {$px < $x0 || $px > $x1} {
+              continue
+            }
+          }
+          lappend points [format {["M9", %.3f, %.3f]} [expr {$px / $dbu}] [expr {$py / $dbu}]]
+        }
+      }
     }
   }
   lappend lines "sources.$net_name = \[[join $points {, }]\]"

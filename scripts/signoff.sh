@@ -30,6 +30,9 @@ power_sources() {
   diff <(grep -v '^#' signoff/nel.power.toml) <(grep -v '^#' build/nel/reports/nel.power.toml)
 }
 
+# the macros' Liberty views for sign-off, written under build/
+python3 scripts/macro_libs.py || exit 1
+
 # the sign-off command runs beside the own scripts, which take much less time
 (
   signoff run signoff/nel.toml --out build/signoff/nel ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1

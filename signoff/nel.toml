@@ -15,13 +15,17 @@ sdc = ["flow/nel/nel.sdc"]
 name = "shift"
 sdc = ["flow/nel/nel.sdc"]
 
+# The kit's only view of each macro, with its placeholder energy tables left out by
+# scripts/macro_libs.py, since the specification gives the macros' power.
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/nel/macro_libs/fakeregfile_128x64.lib", typical = "build/nel/macro_libs/fakeregfile_128x64.lib", fast = "build/nel/macro_libs/fakeregfile_128x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/macros/fakeram7_256x256.v"]
+lib = { slow = "build/nel/macro_libs/fakeram7_256x256.lib", typical = "build/nel/macro_libs/fakeram7_256x256.lib", fast = "build/nel/macro_libs/fakeram7_256x256.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
