@@ -202,6 +202,8 @@ proc report_place_figures {file} {
     } elseif {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
       incr taps
       set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match FILLER* [$master getName]]} {
+      continue
     } else {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -215,14 +217,14 @@ proc report_place_figures {file} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
   set lines [list \
-    [format "cells %d (taps and endcaps %d, macros aside)" $cells $taps] \
+    [format "cells %d (taps and endcaps %d, macros and filler aside)" $cells $taps] \
     [format "cell_area_um2 %.1f" $cell_area] \
     [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]] \
     [format "utilization_pct %.1f (cells and macros over the core)" [expr {100 * ($cell_area + $macro_area) / $core_area}]] \
     [format "utilization_with_taps_pct %.1f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
     [format "setup_wns_slow_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene $slow max]]] \
     [format "setup_tns_slow_ps %.1f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $slow max]]] \
-    [format "hold_wns_fast_ps %.1f (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]]
+    [format "hold_wns_fast_ps %.1f" [sta::time_sta_ui [sta::worst_slack_scene $fast min]]]]
   set channel [open $file w]
   foreach line $lines {
     puts $line

@@ -19,7 +19,10 @@ set trunk_buffer BUFx16f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
 set gates_per_net 12
 set macro_buffer BUFx12f_ASAP7_75t_SL
-set macro_lead 30e-12
+
+# The macros run 10 ps ahead of the registers to save hold buffers on their inputs. A lead of
+# 30 ps put the macro clock pins 84 ps from the latest register in run R3, over the 80 ps skew.
+set macro_lead 10e-12
 set macro_count 0
 set leaf_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 

@@ -56,8 +56,6 @@ write_spef $build_dir/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
-# the databases are written, so filler can leave the session before the figures count cells
-remove_fillers
 set report $build_dir/reports/final.txt
 report_design_area
 report_tns > $report

@@ -47,9 +47,11 @@ proc load_design {stage} {
 }
 
 # The resizer leaves constant nets alone, so the case analysis on test_mode is lifted while
-# slew, capacitance and fanout are repaired, or the test-enable nets keep their slew.
+# slew, capacitance and fanout are repaired, or the test-enable nets keep their slew. Slew is
+# repaired to 15% under the limit, since the scan-enable pins gained 8% from the estimates to
+# extraction in run R3.
 proc repair_design_all {} {
   unset_case_analysis [get_ports test_mode]
-  repair_design
+  repair_design -slew_margin 15
   set_case_analysis 0 [get_ports test_mode]
 }
