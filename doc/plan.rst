@@ -634,9 +634,10 @@ macros. They run in the spill channel and beside the macros instead. Repeaters
 are spaced so that every trunk net meets the clock transition limit at SS.
 The expected insertion delay is 270 to 300 ps.
 
-Macro clock pins may be taken one level above the register leaves, about
-30 ps early, to cut the hold buffers on the macro inputs. Skew is therefore
-reported over the registers alone and with the macro clock pins included.
+Each macro's clock pins get a buffer of their own on the leaf net, balanced
+to run 10 ps ahead of the registers, to cut the hold buffers on the macro
+inputs. Skew is reported over the registers alone and with the macro clock
+pins included, and both are held to the 80 ps target.
 
 ``ring_clk`` has a small local tree near the north edge.
 
@@ -649,15 +650,20 @@ straps and nothing else. M5 straps run over each macro and reach its M4
 power pins.
 
 Static IR drop is judged with VDD and VSS feed points on M9, each rail on its
-own 50 um grid, with the VSS grid shifted by 25 um in x and y. This models a
-power bump array at 25 um pitch with alternating rails. A feed over the full length of the
-M9 straps would treat every point of the straps as an ideal supply and hide
-the drop along them. The IR drop target is the block's share, measured from
-these feed points to the cells, because the drop above them belongs to the
-chip level and adds to it.
+own 50 um grid of bumps, with the VSS grid shifted by 25 um in x and y. This
+models a power bump array at 25 um pitch with alternating rails. Each bump
+has a 16 um pad and feeds the M9 strap of its rail under the pad, or the
+nearest one, at points 2 um apart along the pad. A feed over the full length
+of the M9 straps would treat every point of the straps as an ideal supply and
+hide the drop along them, and a single point for each bump would put the
+whole current of a bump through one point of the thin M9. The IR drop target
+is the block's share, measured from these feed points to the cells, because
+the drop above them belongs to the chip level and adds to it.
 
 The macros have no power views. They are modelled as 1.5 mW per table macro
-and 3 mW per buffer macro, 18 mW in all. Cell power comes from the activity of
+and 3 mW per buffer macro, 18 mW in all. The regfile and RAM views carry
+placeholder energy tables, which sign-off reads from copies without them, so
+that only the modelled power counts. Cell power comes from the activity of
 the sustained workload run of the testbench.
 
 Grade and targets

@@ -18,6 +18,9 @@ P4b  22a40a6   4      placement  +83.5           0               -19.0          
 P4s  440f9da   4      placement  +56.7           0               -14.6          --        --   9,238            60,881
 P4t  2f053fb   4      placement  +56.7           0               -14.6          --        --   9,271            61,036
 T6   see note  6      GDS        +10.3           0               -31.4          0         3    9,318            69,007
+R1   f059836   4      sign-off   -13.8           -255.6          -28.1          0         3    10,212           68,637
+R2   a46c798   4      clock      +7.4            0               -12.9          0         --   10,558           73,482
+R3   f8d096a   4      sign-off   +25.4           0               +2.0           0         0    10,290           69,309
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -39,6 +42,12 @@ final stages on the P6 database, run on a copy with the flow files of the
 commit that adds them; its row gives the final, extracted figures and its
 DRC count is the router's.
 
+R1 and R3 are whole ``signoff run`` results on the extracted layout (R1 from
+``make signoff`` in a fresh clone with an empty build folder). Their DRC column
+counts the router's markers and the kit deck's findings together. R2 gives
+the clock tree stage's estimates and was stopped during its global-route
+repair. The three runs are described in ``full_pass.rst``.
+
 Records:
 
 * ``place_first.rst``: the first placement of the full design (P6).
@@ -47,3 +56,4 @@ Records:
 * ``own_checks.rst``: the project's own checks, each seen to fail once.
 * ``scan.rst``: scan insertion and the shift simulation.
 * ``backend_trial.rst``: the first clock tree, routing and GDS (T6).
+* ``full_pass.rst``: the first full passes to GDS and sign-off (R1 to R3).

@@ -13,18 +13,21 @@ grade. The specification is `doc/plan.rst`, the ports and registers are in
 
 ![Placed layout: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine](runs/nel_place.png)
 
-Placed database of run P4t (`FWD_DEPTH` = 4, full scan), power straps hidden, drawn by `make picture`.
+Placed database of run R3 (`FWD_DEPTH` = 4, full scan), power straps hidden, drawn by `make picture`.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench, the reference model and
-the flow through scan insertion and placement are complete at full size. The
-clock tree, routing and GDS stages have run once, as a trial on an earlier
-netlist (run T6, `FWD_DEPTH` 6 without scan), and miss the clock and hold
-targets there. The whole sign-off run has not been done, so every layout
-target below that needs it is open. The layout figures come from
-run P4t at commit 2f053fb, the bench figures from the `signoff` runs of the
-same RTL.
+The block is **not signed off**. The RTL, the testbench, the reference model
+and the flow from synthesis through scan, clock tree, routing, ECO and GDS are
+complete at full size, and the outline is fixed. The RTL freeze candidate is
+commit a46c798, which fixed the outline; the RTL has not changed since. The
+layout figures below come from run R3 (flow of commit f8d096a, sign-off
+configuration of commit 69f19a3), the bench figures from the same sign-off
+run. In R3 the whole `signoff run` passed every check but slew at 44
+scan-enable pins; IR drop passed once the sign-off configuration gave the
+macros their specified power. The project's clock report fails on insertion
+delay, clock slew at every tree pin and skew with the macro clock pins. Every
+open item stands in `signoff/pending` with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,25 +35,35 @@ same RTL.
 | Sequence numbers | gapless | 0 gaps | bench `+test=workload` |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | bench `+test=workload` |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 | bench `+test=saturate` |
-| Size | about 50,000 placed instances | 61,036 with scan (22% over) | P4t |
-| Starting utilization | 53% | 53.0% with scan flops | P4t |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | placed WNS +56.7 ps, ideal clocks | P4t |
-| Ring clock | 200 MHz, 150 ps uncertainty | met at placement | P4t |
-| Hold at FF | 8 ps uncertainty | -14.6 ps before the clock tree (P4t); -31.4 ps extracted on the trial layout | P4t, T6 |
-| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | in the SDC, early sign-off `sdc` passes | CI |
-| SLVT share | at most 35% of cells | 4.4% | P4t |
-| Maximum transition | 150 ps data, 75 ps clock at SS | 25 pins over at placement, worst 176 ps (a scan-in pin) | P4t |
-| Core skew | 80 ps | 87.0 ps extracted on the trial layout (fails) | T6 |
-| Insertion delay | 350 ps | 357.4 ps on the trial layout (fails) | T6 |
-| Clock trunk on M6 and M7 | at least 90% | 90.2% | T6 |
-| Static IR drop | 3% per rail | not measured | |
-| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes | P4s, P4t |
-| Sign-off | SIGNOFF PASS | PARTIAL: lock, design, bench and mutants pass in CI; coverage passes (`runs/bench.rst`); the rest not run | CI |
+| Size | about 50,000 placed instances | 69,309 placed cells with scan, clock tree and repair (39% over) | R3 |
+| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | R3 |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup slack +25.4 ps, extracted, both modes | R3 |
+| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | R3 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +2.0 ps worst (FF), extracted | R3 |
+| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` and `clocks` pass, port skew 14.4 ps | R3 |
+| SLVT share | at most 35% of cells | 9.3% | R3 |
+| Maximum transition, data | 150 ps | 44 scan-enable pins over, worst 162 ps (fails) | R3 |
+| Clock slew at every tree pin | 75 ps at SS | 98.0 ps at SS, 93.4 at TT, 96.1 at FF (fails) | R3 |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 55.9 ps | R3 |
+| Core skew | 80 ps | 67.7 ps over the registers; 84.0 ps with the macro clock pins (fails) | R3 |
+| Insertion delay | 350 ps | 364.7 ps at SS (fails) | R3 |
+| Clock trunk on M6 and M7 | at least 90% | 92.7% | R3 |
+| Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | R3 |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | R3 |
+| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes on the final netlist | R3 |
+| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL | `make four-state` |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | R3 |
+| Sign-off | SIGNOFF PASS | FAIL: electrical (data slew) in R3, IR drop since mended | R3 |
 
-Known weaknesses: the register names are lost in synthesis; the placement
-report shows stale slews on the test-enable nets (`runs/scan.rst`); no case of
-the reference model reaches an overdue entry (the `buffer_full` run covers it
-by invariants only); the mutants that survive are listed in `runs/bench.rst`.
+Known weaknesses: timing and power of paths that touch the regfile and RAM
+macros are estimates, because the kit's views of them are typical only and
+carry no real power; the four-state run passes on the RTL but not on the
+synthesized netlist, where the table's clear counter has no defined start and
+stays unknown under four-state gate models (the silicon clears every row from
+any start); the shift mode leaves the registers behind test-enabled clock
+gates without an arrival in the project's clock report; no case of the
+reference model reaches an overdue entry (the `buffer_full` run covers it by
+invariants only); the mutants that survive are listed in `runs/bench.rst`.
 
 ## Tools
 
@@ -64,16 +77,17 @@ the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, depth runs, bench and mutants through `signoff`, flow through placement, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model self-test, depth runs, four-state run, bench, coverage and mutants through `signoff`, flow through placement, early sign-off, floorplan and scan checks |
 | `make place` | synthesis, floorplan, power grid and placement into `build/nel/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist |
 | `make depths` | forwarding and guard cases at `FWD_DEPTH` 6 and 8 |
 | `make model-test` | the reference model's own checks |
 | `make picture` | the layout picture above, from the placed database |
-| `make cts route final` | clock trunk and tree, routing, fill and GDS (trial stages, run T6) |
+| `make cts route eco final` | clock trunk and tree, routing, the ECO on the routed database, filler and GDS |
 | `make views` | LEF, Liberty per corner, netlist, SPEF and SDC into `build/nel/views/` |
-| `make signoff` | every stage to GDS, then `signoff run` and the clock and SLVT scripts |
+| `make signoff` | every stage to GDS and the views, then `signoff run` beside the feed-point, clock, SLVT, scan shift and four-state scripts; fails if any fails |
+| `make four-state` | the four-state reset run on the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 Each flow stage is redone only when the content of its inputs changes. `build/`
