@@ -105,9 +105,9 @@ the covering run passes, and says "not run" until then.
        balanced M6 and M7 tree. Skew is reported over the registers and with
        the macro clock pins.
      - ``scripts/clock_report.tcl`` and the sign-off ``clocks`` check on the
-       final layout (run R3: 67.7 ps over the registers, port skew 14.4 ps,
-       84.0 ps with the macro clock pins)
-     - passes over the registers, fails with the macro clock pins
+       final layout (run R4: 68.9 ps over the registers and with the macro
+       clock pins, port skew 15.7 ps)
+     - passes
    * - R10
      - Every message adds 20 header bytes, so the export cannot carry one
        record a cycle. A 1,492-byte message carries 46 records in 47 beats.

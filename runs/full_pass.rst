@@ -1,10 +1,10 @@
 First full passes to GDS and sign-off
 =====================================
 
-Three runs took the full design (``FWD_DEPTH`` = 4, full scan) from synthesis
-to GDS. R1 and R3 ran ``signoff run signoff/nel.toml`` whole, in both modes at
-SS, TT and FF. R2 was stopped in global routing once its clock tree and
-repair figures had shown two faults.
+Four runs took the full design (``FWD_DEPTH`` = 4, full scan) from synthesis
+to GDS. R1, R3 and R4 ran ``signoff run signoff/nel.toml`` whole, in both
+modes at SS, TT and FF. R2 was stopped in global routing once its clock tree
+and repair figures had shown two faults.
 
 R1: first run of make signoff
 -----------------------------
@@ -141,3 +141,58 @@ Diagnosis of the remaining misses:
 
 Not run on R3: ``make measure-selftest``. The views were written but not
 compared with anything.
+
+R4: slew margin and a 10 ps macro lead
+--------------------------------------
+
+R4 ran ``make signoff`` at commit 57a34af in a fresh clone with an empty build
+folder: repair of slew 15% under the limit, and the macros 10 ps ahead of the
+registers in place of 30 ps. Routing took 1,906 s and the ECO 1,745 s; global
+routing had no overflow, and both detailed routes ended with 0 violations.
+The ECO found hold at -3.5 ps extracted and inserted 162 hold and 90 slew
+buffers. The sign-off command gave::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/FF: -0.003662 ns (at least 0), ev_o_data[102]_reg/QN to u_passthru.data[864]_reg/SI; 2 of 28419 endpoints miss, by 0.003701 ns in all
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 60.492 ps (at most 60), ev_o_data[75]_reg/CLK; 1 of 13354 pins over
+    PASS  ir           2 of 2 items passed
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for nel: run once with --record, and commit it
+    SIGNOFF FAIL nel (not signed off): 25 passed; failed: slack, clocks, record
+
+The clone was of a commit without ``runs/signoff.csv``. Sign-off was run again
+on the same layout with ``--record``, and the file now holds R4's figures.
+
+==============================  ===========  ===========  ===========
+Figure                          R3           R4           Limit
+==============================  ===========  ===========  ===========
+Setup slack, SS (sign-off)      +25.4 ps     +16.4 ps     0
+Hold slack, FF (sign-off)       +2.0 ps      -3.7 ps      0
+Placed cells (sign-off)         69,309       70,464
+Cell area                       10,290 um2   10,382 um2
+Data slew (sign-off)            44 over      0 over       150 ps
+Clock slew at clock pins, TT    55.9 ps      60.5 ps      60 ps
+Skew over the registers, SS     67.7 ps      68.9 ps      80 ps
+Skew with the macro clock pins  84.0 ps      68.9 ps      80 ps
+Insertion delay, SS             364.7 ps     366.9 ps     350 ps
+Clock slew, every tree pin, SS  98.0 ps      83.1 ps      75 ps
+Trunk wire on M6 and M7         92.7%        94.0%        at least 90%
+Static IR drop, worst rail      2.20%        2.20%        3%
+==============================  ===========  ===========  ===========
+
+The slew margin cleared the scan-enable pins, and the smaller lead brought
+the macro clock pins inside the registers' spread. What is left:
+
+* Hold. Two scan-input paths miss by 3.7 ps at FF. The ECO repairs hold to
+  3 ps over its own extraction, and sign-off's extraction reads a few ps
+  less on these short paths.
+* Clock slew at the register clock pins. One pin reads 60.5 ps at TT against
+  sign-off's 60 ps.
+* Clock slew at every tree pin. The one pin over 75 ps is now the input of
+  the trunk's centre buffer (83.1 ps at SS, 80.2 at TT, 79.5 at FF), at the end
+  of the long M6 run from the root buffer at the west edge. A repeater halfway
+  along that run is the fix. The slew at the second-level buffers of leaf
+  01100 that R3 showed did not recur on R4's placement.
+* Insertion delay, 366.9 ps at SS, for the same cause as in R3.

@@ -21,6 +21,7 @@ T6   see note  6      GDS        +10.3           0               -31.4          
 R1   f059836   4      sign-off   -13.8           -255.6          -28.1          0         3    10,212           68,637
 R2   a46c798   4      clock      +7.4            0               -12.9          0         --   10,558           73,482
 R3   f8d096a   4      sign-off   +25.4           0               +2.0           0         0    10,290           69,309
+R4   57a34af   4      sign-off   +16.4           0               -3.7           0         0    10,382           70,464
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -42,11 +43,11 @@ final stages on the P6 database, run on a copy with the flow files of the
 commit that adds them; its row gives the final, extracted figures and its
 DRC count is the router's.
 
-R1 and R3 are whole ``signoff run`` results on the extracted layout (R1 from
-``make signoff`` in a fresh clone with an empty build folder). Their DRC column
+R1, R3 and R4 are whole ``signoff run`` results on the extracted layout (R1
+and R4 from ``make signoff`` in a fresh clone with an empty build folder). Their DRC column
 counts the router's markers and the kit deck's findings together. R2 gives
 the clock tree stage's estimates and was stopped during its global-route
-repair. The three runs are described in ``full_pass.rst``.
+repair. The four runs are described in ``full_pass.rst``.
 
 Records:
 
@@ -56,4 +57,4 @@ Records:
 * ``own_checks.rst``: the project's own checks, each seen to fail once.
 * ``scan.rst``: scan insertion and the shift simulation.
 * ``backend_trial.rst``: the first clock tree, routing and GDS (T6).
-* ``full_pass.rst``: the first full passes to GDS and sign-off (R1 to R3).
+* ``full_pass.rst``: the first full passes to GDS and sign-off (R1 to R4).

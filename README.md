@@ -21,13 +21,14 @@ The block is **not signed off**. The RTL, the testbench, the reference model
 and the flow from synthesis through scan, clock tree, routing, ECO and GDS are
 complete at full size, and the outline is fixed. The RTL freeze candidate is
 commit a46c798, which fixed the outline; the RTL has not changed since. The
-layout figures below come from run R3 (flow of commit f8d096a, sign-off
-configuration of commit 69f19a3), the bench figures from the same sign-off
-run. In R3 the whole `signoff run` passed every check but slew at 44
-scan-enable pins; IR drop passed once the sign-off configuration gave the
-macros their specified power. The project's clock report fails on insertion
-delay, clock slew at every tree pin and skew with the macro clock pins. Every
-open item stands in `signoff/pending` with its figure.
+figures below come from run R4, `make signoff` at commit 57a34af in a fresh
+clone with an empty build folder, whose flow is the one committed now. In R4
+the whole `signoff run` passed 25 checks and failed hold at two scan inputs
+(-3.7 ps at FF) and the slew at one register clock pin (60.5 ps at TT against
+60 ps), besides `record`, since that clone had no recorded figures yet. The
+project's clock report fails on insertion delay and on the slew at one pin
+of the trunk. Every open item stands in `signoff/pending` with its figure.
+Runs R1 to R4 are in `runs/full_pass.rst`.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -35,35 +36,40 @@ open item stands in `signoff/pending` with its figure.
 | Sequence numbers | gapless | 0 gaps | bench `+test=workload` |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | bench `+test=workload` |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 | bench `+test=saturate` |
-| Size | about 50,000 placed instances | 69,309 placed cells with scan, clock tree and repair (39% over) | R3 |
-| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | R3 |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup slack +25.4 ps, extracted, both modes | R3 |
-| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | R3 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +2.0 ps worst (FF), extracted | R3 |
-| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` and `clocks` pass, port skew 14.4 ps | R3 |
-| SLVT share | at most 35% of cells | 9.3% | R3 |
-| Maximum transition, data | 150 ps | 44 scan-enable pins over, worst 162 ps (fails) | R3 |
-| Clock slew at every tree pin | 75 ps at SS | 98.0 ps at SS, 93.4 at TT, 96.1 at FF (fails) | R3 |
-| Clock slew at register clock pins (sign-off) | 60 ps at TT | 55.9 ps | R3 |
-| Core skew | 80 ps | 67.7 ps over the registers; 84.0 ps with the macro clock pins (fails) | R3 |
-| Insertion delay | 350 ps | 364.7 ps at SS (fails) | R3 |
-| Clock trunk on M6 and M7 | at least 90% | 92.7% | R3 |
-| Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | R3 |
-| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | R3 |
-| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes on the final netlist | R3 |
-| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL | `make four-state` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | R3 |
-| Sign-off | SIGNOFF PASS | FAIL: electrical (data slew) in R3, IR drop since mended | R3 |
+| Size | about 50,000 placed instances | 70,464 placed cells with scan, clock tree and repair (41% over) | R4 |
+| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | R4 |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup slack +16.4 ps, extracted, both modes | R4 |
+| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | R4 |
+| Hold at SS, TT and FF | 8 ps uncertainty | -3.7 ps at FF, 2 scan inputs (fails) | R4 |
+| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 15.7 ps | R4 |
+| SLVT share | at most 35% of cells | 9.3% | R4 |
+| Maximum transition, data | 150 ps | 0 pins over | R4 |
+| Clock slew at every tree pin | 75 ps at SS | 83.1 ps at SS, 80.2 at TT, 79.5 at FF, one trunk pin (fails) | R4 |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 60.5 ps, one pin (fails) | R4 |
+| Core skew | 80 ps | 68.9 ps over the registers and with the macro clock pins | R4 |
+| Insertion delay | 350 ps | 366.9 ps at SS (fails) | R4 |
+| Clock trunk on M6 and M7 | at least 90% | 94.0% | R4 |
+| Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | R4 |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | R4 |
+| Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes on the final netlist | R4 |
+| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL | R4 |
+| Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | R4 |
+| Sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack, clocks and record fail | R4 |
 
-Known weaknesses: timing and power of paths that touch the regfile and RAM
-macros are estimates, because the kit's views of them are typical only and
-carry no real power; the four-state run passes on the RTL but not on the
-synthesized netlist, where the table's clear counter has no defined start and
-stays unknown under four-state gate models (the silicon clears every row from
-any start); the shift mode leaves the registers behind test-enabled clock
-gates without an arrival in the project's clock report; no case of the
-reference model reaches an overdue entry (the `buffer_full` run covers it by
-invariants only); the mutants that survive are listed in `runs/bench.rst`.
+Known weaknesses:
+
+- Timing and power of paths that touch the regfile and RAM macros are
+  estimates, because the kit's views of them are typical only and carry no
+  real power.
+- The four-state run passes on the RTL but not on the synthesized netlist.
+  The table's clear counter has no defined start, so it stays unknown under
+  four-state gate models, although the silicon clears every row from any
+  start.
+- In shift mode the project's clock report finds no arrival at the registers
+  behind clock gates whose test enable is held at 1.
+- No case of the reference model reaches an overdue entry. The `buffer_full`
+  run covers it by invariants only.
+- The mutants that survive are listed in `runs/bench.rst`.
 
 ## Tools
 
