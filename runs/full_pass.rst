@@ -164,6 +164,10 @@ buffers. The sign-off command gave::
 
 The clone was of a commit without ``runs/signoff.csv``. Sign-off was run again
 on the same layout with ``--record``, and the file now holds R4's figures.
+With the pending list of this record, ``signoff run --only
+slack,clocks,electrical`` on R4's layout gave::
+
+    SIGNOFF PARTIAL nel (not signed off): 1 passed; open: slack, clocks
 
 ==============================  ===========  ===========  ===========
 Figure                          R3           R4           Limit

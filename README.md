@@ -54,7 +54,7 @@ Runs R1 to R4 are in `runs/full_pass.rst`.
 | Scan | full scan, chains within one clock | 8 chains (7 on `clk`, 1 on `ring_clk`), shift simulation passes on the final netlist | R4 |
 | Reset | no control output unknown after reset | four-state Icarus run passes on the RTL | R4 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | R4 |
-| Sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack, clocks and record fail | R4 |
+| Sign-off | SIGNOFF PASS | FAIL: 25 checks pass; slack, clocks and record fail. With the records and pending list now committed, slack and clocks read open | R4 |
 
 Known weaknesses:
 
