@@ -15,7 +15,8 @@ route: cts
 # the last slew, setup and hold misses, repaired on the routed database with extracted wires
 eco: route
 	@$(STAGE) eco $(BUILD)/5_eco.odb $(BUILD)/route.sha256 \
-	  $(OPENROAD_SCRIPTS) flow/nel/eco.tcl flow/nel/extract.tcl \
+	  $(OPENROAD_SCRIPTS) flow/nel/eco.tcl flow/nel/eco_repair.tcl flow/nel/eco_route.tcl \
+	  flow/nel/eco_finish.tcl flow/nel/extract.tcl \
 	  -- $(OPENROAD) flow/nel/eco.tcl
 
 final: eco

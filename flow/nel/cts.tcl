@@ -391,6 +391,65 @@ set ring_root [$block findInst clk_ring_root]
 lassign [legal_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {$core_top - 1.0}]] x y
 $ring_root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
 
+# Leaf nets of the tree builder that spread over more than 40 um are split in two, each half
+# driven by a copy of the leaf buffer at its centroid. In run R5 the worst register clock pins
+# at TT (64.4 ps) sat on leaf nets of 13 to 17 registers, each driven by a BUFx12f and spanning
+# 47 to 59 um, so the wire and not the driver set the slew there.
+set split_span 40.0
+set splits 0
+foreach net [$block getNets] {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set loads {}
+  set leaf 1
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    if {![[[$term getInst] getMaster] isSequential] || [string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+    lappend loads [list {*}[term_point $term] $term]
+  }
+  if {!$leaf || [llength $loads] < 4} {
+    continue
+  }
+  set xs [lsort -real [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -real [lmap load $loads {lindex $load 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $split_span} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set loads [lsort -real -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set moved [lrange $loads $half end]
+  set x 0.0
+  set y 0.0
+  foreach load $moved {
+    set x [expr {$x + [lindex $load 0] / [llength $moved]}]
+    set y [expr {$y + [lindex $load 1] / [llength $moved]}]
+  }
+  set clone [place_buffer [$driver getName]_split [[$driver getMaster] getName] $x $y [[$driver findITerm A] getNet]]
+  foreach load $moved {
+    [lindex $load 2] disconnect
+    [lindex $load 2] connect $clone
+  }
+  set x 0.0
+  set y 0.0
+  foreach load [lrange $loads 0 [expr {$half - 1}]] {
+    set x [expr {$x + [lindex $load 0] / $half}]
+    set y [expr {$y + [lindex $load 1] / $half}]
+  }
+  lassign [legal_point $x $y] x y
+  $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr splits
+}
+puts "cts: $splits leaf nets split"
+
 # Each macro gets a buffer of its own next to its clock pins on the leaf net, and is balanced
 # to run ahead of the registers, which cuts the hold buffers on the macro inputs.
 set macro_nets {}

@@ -55,15 +55,6 @@ check_antennas -report_file $build_dir/reports/antenna.txt
 
 write_db $build_dir/5_2_droute.odb
 
-# filler in every flavour, since the placer matches each gap to the implant of its neighbours,
-# and no decap, since decap cells placed after routing can break spacing to the wires
-set fillers {}
-foreach tag $vt_tags {
-  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
-filler_placement $fillers
-global_connect
-check_supplies
-check_placement -verbose
+finish_fill
 
 write_db $build_dir/5_route.odb

@@ -55,3 +55,17 @@ proc repair_design_all {} {
   repair_design -slew_margin 15
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Filler in every flavour, since the placer matches each gap to the implant of its neighbours,
+# and no decap, since decap cells placed after routing can break spacing to the wires. Then the
+# supplies are connected and the placement checked.
+proc finish_fill {} {
+  set fillers {}
+  foreach tag $::vt_tags {
+    lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+  }
+  filler_placement $fillers
+  global_connect
+  check_supplies
+  check_placement -verbose
+}

@@ -1,0 +1,155 @@
+# One ECO round's repair, in a session of its own (see eco.tcl): reads the routed database and
+# its extraction, reports the round before, and unless hold and setup are met or the rounds are
+# spent, repairs slew, setup and hold, legalises the new cells, routes globally in increments
+# and writes the database for detailed routing with the wires of every touched net removed.
+source flow/nel/setup.tcl
+set ::clock_tree_built 1
+load_design [file rootname [file tail $::env(NEL_ECO_IN)]]
+set block [ord::get_db_block]
+set round $::env(NEL_ECO_ROUND)
+set repaired $build_dir/eco_${round}_repaired.odb
+file delete $repaired
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock [join $grade_trunk_layers -]
+set_global_routing_layer_adjustment M2 0.3
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-$max_signal_layer 0.15
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(NEL_ECO_SPEF)
+}
+
+# This session reads hold up to 1.6 ps above sign-off on the ring input ports, whose budgets
+# mix both corners' clock latency here, and never above it on register paths. A round is
+# therefore accepted only above that floor. Hold buffers on extracted nets kept their slack
+# once routed, so the margin adds only rounding to the floor. A net that repair_design splits
+# keeps its old parasitics until the next extraction, and the next round mends what that hid.
+set eco_setup_margin 5
+set eco_hold_floor 1.6
+set eco_hold_margin 2
+
+proc say {line} {
+  puts $line
+  set channel [open $::env(NEL_ECO_REPORT) a]
+  puts $channel $line
+  close $channel
+}
+
+set figures {}
+foreach {check side} {setup max hold min} {
+  foreach corner {slow fast} {
+    lappend figures "$check $corner [format %.2f [sta::worst_slack -corner $corner -$side]]"
+  }
+}
+set before [expr {$round == 1 ? "as routed" : "after round [expr {$round - 1}]"}]
+say "eco: $before, [join $figures {, }] ps"
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$setup >= 0 && $hold >= $eco_hold_floor} {
+  say "eco: closed $before, setup >= 0 and hold >= $eco_hold_floor ps"
+  exit
+}
+if {$::env(NEL_ECO_LAST)} {
+  say "eco: not closed after [expr {$round - 1}] rounds"
+  exit
+}
+
+# each cell's master and place, and each net's pins
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [cell_state $inst]
+}
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+# Cells that were there before stay locked, so only new and resized cells move in legalisation.
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+repair_design_all
+repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 2
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 2
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets that are new, whose pins changed, or whose cells were added, resized or moved
+set touched {}
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_state $inst]} {
+    continue
+  }
+  lappend changed $name
+  if {![dict exists $cells $name]} {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+if {[dict size $touched] == 0} {
+  global_route -end_incremental
+  say "eco: round $round changed nothing"
+  exit
+}
+set destroyed 0
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+say "eco: round $round, [llength $changed] cells added, resized or moved ($added added), [dict size $touched] nets to route again ($destroyed had wires)"
+
+set channel [open $build_dir/reports/eco_${round}_changed.txt w]
+puts $channel [join $changed \n]
+close $channel
+write_db $repaired
