@@ -835,18 +835,24 @@ Repair margins
 
 Hold is repaired once after the global route, on the same parasitics on which
 the clock trees were balanced, with 5 ps of margin. The ECO on the routed
-database then repairs setup to 5 ps and hold to 2 ps against an extraction of
-the wires as routed, reroutes only the nets that it changed, extracts again,
-and repeats until hold is at least 1.6 ps, in at most three rounds. When the
-router stops on a pin without an access point (DRT-1231), every signal net is
-routed again from the guides. On the database of run R5 that full route left
-418 markers, so the ECO does not yet close there.
+database then repairs setup to 5 ps and hold to 3 ps against an extraction of
+the wires as routed, routes again, extracts again, and repeats until hold is
+at least 1.6 ps, in at most three rounds. Each step runs in an OpenROAD session
+of its own. The router first keeps every wire that the ECO did not touch; when
+it stops on a pin without an access point (DRT-1231), every signal net is
+routed again from the guides in a fresh session. On run R5's database the
+first way stopped on a pin of an unchanged cell in every round, and routing
+the lost pin's net again as well stopped on another such pin. In one session,
+the full route after a stop kept the stopped attempt's 418 markers; in a
+fresh session the same route ended with none (ECO trial E1, in the run record
+Closing runs).
 
 The 1.6 ps floor comes from the ECO applied to the routed database of run R4,
 where every hold endpoint within 30 ps of failing (17,798 at FF, 2,058 at SS)
 was compared with sign-off's timing. On register paths the ECO's reading was
 never above sign-off's, and 0.37 ps or more below it near the worst path. Only
 the ring input ports read higher, by up to 1.31 ps at FF and 1.56 ps at SS,
-and all of them had 6 ps or more of slack. The floor covers the 1.56 ps, and
-the repair margin is the floor rounded up to 2 ps, since a repaired path kept
-its slack once routed.
+and all of them had 6 ps or more of slack. The floor covers the 1.56 ps. The
+repair margin adds to the floor what the full route costs: on run R5's
+database hold at FF came out at 0.84 ps after a repair to 2 ps, a loss of
+1.16 ps, so the margin is 1.6 + 1.16 rounded up to 3 ps.

@@ -21,12 +21,14 @@ foreach corner {slow fast} {
 
 # This session reads hold up to 1.6 ps above sign-off on the ring input ports, whose budgets
 # mix both corners' clock latency here, and never above it on register paths. A round is
-# therefore accepted only above that floor. Hold buffers on extracted nets kept their slack
-# once routed, so the margin adds only rounding to the floor. A net that repair_design splits
-# keeps its old parasitics until the next extraction, and the next round mends what that hid.
+# therefore accepted only above that floor. The router routes every net again in each round
+# (see eco.tcl), and on run R5's database hold at FF came out at 0.84 ps after a repair to
+# 2 ps, 1.16 ps lost to the new wires; the margin is the floor plus that loss, rounded up.
+# A net that repair_design splits keeps its old parasitics until the next extraction, and the
+# next round mends what that hid.
 set eco_setup_margin 5
 set eco_hold_floor 1.6
-set eco_hold_margin 2
+set eco_hold_margin 3
 
 proc say {line} {
   puts $line
