@@ -545,7 +545,7 @@ estimate_parasitics -global_routing
 # the padded trees became the latest ones.
 set delay_step 30e-12
 set previous_target 1
-foreach round {1 2 3 4} {
+foreach round {1 2 3 4 5} {
   sta::worst_slack_cmd max
   set latest {}
   dict for {name pins} $trees {
@@ -566,10 +566,26 @@ foreach round {1 2 3 4} {
       dict set counts $name $count
     }
   }
-  puts [format "cts: balance round %d, latest tree %s at %.1f ps, earliest %.1f ps, %d trees to delay" \
+  # A register that the tree builder hung on a higher level of its tree stays early however the
+  # tree is padded: in run R6 one register at 261 ps set the skew, 34 ps before the next one.
+  # Where a tree needs no padding, each register more than two delay steps before the latest
+  # tree gets delay buffers of its own next to its clock pin.
+  set early {}
+  dict for {name pins} $trees {
+    if {$name in $macro_nets || [dict exists $counts $name]} {
+      continue
+    }
+    foreach pin $pins {
+      set time [latest_arrival [list $pin]]
+      if {$target - $time > 2 * $delay_step} {
+        dict set early $pin [expr {int(($target - $time) / $delay_step) - 1}]
+      }
+    }
+  }
+  puts [format "cts: balance round %d, latest tree %s at %.1f ps, earliest %.1f ps, %d trees and %d registers to delay" \
     $round $latest_tree [expr {$target * 1e12}] [expr {[tcl::mathfunc::min {*}[dict values [dict remove $latest {*}$macro_nets]]] * 1e12}] \
-    [dict size $counts]]
-  if {[dict size $counts] == 0} {
+    [dict size $counts] [dict size $early]]
+  if {[dict size $counts] == 0 && [dict size $early] == 0} {
     break
   }
 
@@ -582,10 +598,46 @@ foreach round {1 2 3 4} {
       delay_tree [$block findNet $name] $count
     }
   }
+  dict for {pin count} $early {
+    set term [sta::sta_to_db_pin $pin]
+    delay_tree [$term getNet] $count [list $term]
+  }
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+
+# The trees are balanced where their cells stand now. In run R6 the later legalisations, around
+# the repair below and the hold buffers of the routing stage, moved 1,294 of the 2,997 clock tree
+# cells, delay buffers by up to 11 um, and the tree of three registers behind one of them became
+# the latest by 15 ps. Every cell of both clock networks is therefore fixed from here on.
+proc fix_clock_cells {port} {
+  set fixed 0
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$term isOutputSignal] || [$master isBlock]
+          || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        continue
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $fixed
+}
+puts "cts: [expr {[fix_clock_cells clk] + [fix_clock_cells ring_clk]}] clock tree cells fixed in place"
 
 # scan chains follow the leaf nets
 source flow/nel/scan.tcl
