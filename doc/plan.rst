@@ -838,14 +838,15 @@ the clock trees were balanced, with 5 ps of margin. The ECO on the routed
 database then repairs setup to 5 ps and hold to 3 ps against an extraction of
 the wires as routed, routes again, extracts again, and repeats until hold is
 at least 1.6 ps, in at most three rounds. Each step runs in an OpenROAD session
-of its own. The router first keeps every wire that the ECO did not touch; when
-it stops on a pin without an access point (DRT-1231), every signal net is
-routed again from the guides in a fresh session. On run R5's database the
-first way stopped on a pin of an unchanged cell in every round, and routing
-the lost pin's net again as well stopped on another such pin. In one session,
-the full route after a stop kept the stopped attempt's 418 markers; in a
-fresh session the same route ended with none (ECO trial E1, in the run record
-Closing runs).
+of its own. The router first keeps every wire that the ECO did not touch.
+When it stops on a pin without an access point (DRT-1231), it routes the lost
+pins' nets again as well, and if it stops once more, every signal net from the
+guides, each time from the same database in a fresh session. In one session,
+the attempt after a stop kept the stopped attempt's 418 markers (run R5). On
+run R5's database the first attempt stopped on a pin of an unchanged cell in
+both rounds of ECO trial E1, the second stopped again in round 1 and routed
+clean in round 2, and the full route of round 1 ended with no marker (trial
+E1, in the run record Closing runs).
 
 The 1.6 ps floor comes from the ECO applied to the routed database of run R4,
 where every hold endpoint within 30 ps of failing (17,798 at FF, 2,058 at SS)

@@ -52,20 +52,29 @@ proc count_markers {file} {
 }
 
 # Routing of a round. The first attempt keeps every wire that the repair left alone. A pin that
-# the router cannot reach stops it with DRT-1231; the second attempt then routes every signal
-# net again from the guides, as the ECO of run R4 did. On run R5's database every retry that
-# routed the lost pin's net again as well stopped on another pin of an unchanged cell (run R5
-# and ECO trial E1), so that step is left out. Each attempt starts from the same database in a fresh session: in
-# one session, the second attempt kept the first one's markers.
+# the router cannot reach stops it with DRT-1231; the second attempt routes the nets of the lost
+# pins again as well, and the third routes every signal net again from the guides, as the ECO
+# of run R4 did. Each attempt starts from the same database in a fresh session: in one session,
+# a later attempt kept the stopped one's markers (run R5). On run R5's database the second
+# attempt stopped on another pin of an unchanged cell in one round of ECO trial E1 and routed
+# clean in the other.
 proc route_round {round} {
   set before $::build_dir/eco_${round}_repaired.odb
   set after $::build_dir/eco_${round}_routed.odb
   set changed [read_lines $::build_dir/reports/eco_${round}_changed.txt]
-  foreach {attempt destroy} {1 none 2 all} {
+  set lost_pins {}
+  foreach {attempt destroy} {1 none 2 lost 3 all} {
+    if {$attempt == 2 && [llength $lost_pins] == 0} {
+      continue
+    }
+    set pins_file $::build_dir/reports/eco_${round}_lost_pins.txt
+    set channel [open $pins_file w]
+    puts $channel [join $lost_pins \n]
+    close $channel
     set log eco_route_${round}_$attempt
-    say "eco: round $round, route attempt $attempt ([dict get {none {wires of unchanged nets kept} all {every signal net routed again}} $destroy])"
+    say "eco: round $round, route attempt $attempt ([dict get {none {wires of unchanged nets kept} lost {nets of the lost pins routed again too} all {every signal net routed again}} $destroy])"
     set failed [step $log [list NEL_ECO_IN=$before NEL_ECO_OUT=$after NEL_ECO_DESTROY=$destroy \
-      NEL_ECO_DRC=$::build_dir/reports/eco_drc.rpt] flow/nel/eco_route.tcl]
+      NEL_ECO_PINS=$pins_file NEL_ECO_DRC=$::build_dir/reports/eco_drc.rpt] flow/nel/eco_route.tcl]
     if {!$failed} {
       set markers [count_markers $::build_dir/reports/eco_drc.rpt]
       say "eco: round $round routed in attempt $attempt with $markers markers"
@@ -83,8 +92,11 @@ proc route_round {round} {
       set state [expr {[lsearch -exact $changed $inst] >= 0 ? "added, resized or moved by the ECO" : "unchanged"}]
       say "eco: round $round, attempt $attempt stopped with DRT-1231 on $pin, cell $state"
     }
+    foreach {line pin} $lost {
+      lappend lost_pins $pin
+    }
   }
-  error "eco: round $round not routed in two attempts"
+  error "eco: round $round not routed after three attempts"
 }
 
 set eco_rounds 3

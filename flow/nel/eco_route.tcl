@@ -1,6 +1,6 @@
 # One ECO routing attempt, in a session of its own (see eco.tcl): reads the repaired database,
-# removes the wires that NEL_ECO_DESTROY names (none, or every signal net), routes in detail
-# from the guides and writes the result.
+# removes the wires that NEL_ECO_DESTROY names (none, the nets of the pins listed in
+# NEL_ECO_PINS, or every signal net), routes in detail from the guides and writes the result.
 source flow/nel/setup.tcl
 set ::clock_tree_built 1
 load_design [file rootname [file tail $::env(NEL_ECO_IN)]]
@@ -19,6 +19,20 @@ proc destroy_wire {net} {
 set destroyed 0
 switch $::env(NEL_ECO_DESTROY) {
   none {}
+  lost {
+    set channel [open $::env(NEL_ECO_PINS) r]
+    foreach pin [split [string trim [read $channel]] \n] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 $split-1]]
+      if {$inst eq "NULL"} {
+        error "eco_route: no cell for the lost pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin $split+1 end]] getNet]
+      puts "eco_route: $pin is on net [$net getName]"
+      incr destroyed [destroy_wire $net]
+    }
+    close $channel
+  }
   all {
     foreach net [$block getNets] {
       if {![$net isSpecial]} {
