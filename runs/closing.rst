@@ -1,5 +1,11 @@
-Closing run R5
-==============
+Closing runs
+============
+
+This record holds the closing runs R5, R6 and R7 and the ECO trial E1 on R5's
+routed database between them.
+
+Run R5
+------
 
 Run R5 is ``make signoff NUM_CORES=4`` in a fresh clone with an empty build
 folder, started at commit 1501d10. It carries the clock tree of trial T4
@@ -49,8 +55,8 @@ ECO, at 72bf7af        1,973         stopped after three DRT-1231 stops
 ECO, at b207572        over 2,400    round 1 left 418 markers
 =====================  ============  =====================================
 
-Figures
--------
+Figures of R5
+~~~~~~~~~~~~~
 
 The clock figures are ``scripts/clock_report.tcl`` on the routed database,
 extracted, before the ECO. Setup and hold are the ECO's own extraction,
@@ -75,15 +81,127 @@ router markers                      0             0             418
 
 R4's setup and hold are sign-off's, R5's the ECO's own. The hold of -11.4 ps
 at FF before the ECO is on paths that the routing stage repaired to 5 ps on
-global-route parasitics and that read lower once extracted. The sign-off
-items of the issue list that rest on a final database (setup in both modes
-with the five worst paths, clock pin slew after the ECO, hold after the
-ECO, views, margins, the four-state and scan shift runs on the final
-netlist) were not reached by this run.
+global-route parasitics and that read lower once extracted. The targets that
+rest on a final database (setup in both modes with the five worst paths,
+clock pin slew after the ECO, hold after the ECO, views, margins, the
+four-state and scan shift runs on the final netlist) were not reached by this
+run.
 
-Not run
--------
-
-The final stage, the views, ``signoff run`` and every own script of
-``make signoff`` on R5. Trial T5 (leaf nets split at 40 um) was stopped
+Not run on R5: the final stage, the views, ``signoff run`` and every own
+script of ``make signoff``. Trial T5 (leaf nets split at 40 um) was stopped
 during its routing stage.
+
+ECO trial E1
+------------
+
+Trial E1 ran the ECO of commit 979a1b7 alone (``openroad flow/nel/eco.tcl``
+with ``NUM_CORES=4``) on a copy of R5's routing stage output. That ECO runs
+each step in an OpenROAD session of its own and, after a DRT-1231 stop, first
+routes the lost pins' nets again and then every signal net, each attempt from
+the same repaired database in a fresh session. Its report
+(``build/nel/reports/eco.txt``), with the escapes of the names as printed::
+
+  eco: as routed, setup slow 12.01, setup fast 174.24, hold slow 9.94, hold fast -11.35 ps
+  eco: round 1, 181 cells added, resized or moved (175 added), 343 nets to route again (168 had wires)
+  eco: round 1, route attempt 1 (wires of unchanged nets kept)
+  eco: round 1, attempt 1 stopped with DRT-1231 on u_control.u_regs.template\[9\].active\[9\]_reg/SE, cell unchanged
+  eco: round 1, route attempt 2 (nets of the lost pins routed again too)
+  eco: round 1, attempt 2 stopped with DRT-1231 on u_export.u_drain.beat_2\[157\]_reg/SI, cell unchanged
+  eco: round 1, route attempt 3 (every signal net routed again)
+  eco: round 1 routed in attempt 3 with 0 markers
+  eco: after round 1, setup slow 14.73, setup fast 178.74, hold slow 20.22, hold fast 0.84 ps
+  eco: round 2, 31 cells added, resized or moved (31 added), 60 nets to route again (29 had wires)
+  eco: round 2, route attempt 1 (wires of unchanged nets kept)
+  eco: round 2, attempt 1 stopped with DRT-1231 on u_export.u_packer.g_write_slot\[1\].data\[57\]_reg/SE, cell unchanged
+  eco: round 2, route attempt 2 (nets of the lost pins routed again too)
+  eco: round 2 routed in attempt 2 with 0 markers
+  eco: after round 2, setup slow 14.66, setup fast 178.74, hold slow 20.22, hold fast 1.66 ps
+  eco: closed after round 2, setup >= 0 and hold >= 1.6 ps
+
+The repair of round 1 and the figures after it are those of R5 to the last
+digit, so R5's full route in one session had laid the same wires, and its 418
+markers were those of the attempt that had stopped: that route printed 418
+violations from its first tenth on and at the end of every one of its 64
+iterations. Routed in a fresh session, the same database ended with none.
+
+The lost access points remain unexplained. The cells beside
+``u_control.u_regs.template[9].active[9]_reg`` (every cell within 2 um in x
+and one row in y, read from the repaired database of round 1) are all as
+routed; the ECO placed no cell there. The attempts took 6, 8 and 27 minutes in
+round 1 and 8 and 12 in round 2, and the whole ECO 71 minutes.
+
+The trial gave the ECO its present form: every step in a session of its own,
+and the hold margin of 3 ps derived in the specification (section Repair
+margins) from round 1's loss of 1.16 ps. Commit ecf25ad had left the second
+attempt out after round 1's stop; round 2's clean retry brought it back in
+93787fe.
+
+Run R6
+------
+
+Run R6 is ``make signoff NUM_CORES=4`` in a fresh clone with an empty build
+folder, started at commit 979a1b7 (trial T5's leaf net split in the clock
+tree stage, and the ECO of trial E1). The clone was brought to ecf25ad while
+the routing stage ran, before the ECO stage read its scripts; ecf25ad changes
+only the ECO scripts and the specification's text, which no earlier stage
+reads.
+
+=====================  ============  =====================================
+Stage                  Time (s)      Note
+=====================  ============  =====================================
+synthesis              55
+floorplan              25
+placement              433
+clock tree             239           36 leaf nets split, latest tree 339.9
+                                     ps on global-route parasitics
+routing                2,884         2,565 hold buffers, 0 router markers
+ECO                    1,717         two rounds, each routed in its first
+                                     attempt with no marker
+final                  113
+views                  394
+=====================  ============  =====================================
+
+The ECO's report::
+
+  eco: as routed, setup slow 14.61, setup fast 177.57, hold slow 11.47, hold fast -6.67 ps
+  eco: round 1, 257 cells added, resized or moved (252 added), 490 nets to route again (238 had wires)
+  eco: round 1, route attempt 1 (wires of unchanged nets kept)
+  eco: round 1 routed in attempt 1 with 0 markers
+  eco: after round 1, setup slow 12.84, setup fast 177.55, hold slow 17.83, hold fast -2.02 ps
+  eco: round 2, 10 cells added, resized or moved (10 added), 18 nets to route again (8 had wires)
+  eco: round 2, route attempt 1 (wires of unchanged nets kept)
+  eco: round 2 routed in attempt 1 with 0 markers
+  eco: after round 2, setup slow 12.85, setup fast 177.54, hold slow 17.83, hold fast 3.07 ps
+  eco: closed after round 2, setup >= 0 and hold >= 1.6 ps
+
+``make signoff`` then ended with 8 of its 11 steps passing. Sign-off read
+setup +11.9 ps and hold +3.2 ps, 0 router markers and passing DRC and LVS,
+and the register clock pins at TT at 47.5 ps (the pending row for them had
+nothing left to hold). It failed on three counts:
+
+* ``equiv`` and ``rtl``: 26 registers' next states and 4 regfile write data
+  inputs differed from the synthesised netlist and the RTL, and
+  ``crossings`` found a new path from ``ring_o_data[17]_reg`` (``ring_clk``)
+  to ``u_control.access_wdata[0]_reg`` (``clk``). Every gate-level bench run
+  failed in the first cycles of traffic, and so did the four-state run on
+  the final netlist. Netlists written after each step of the clock tree
+  stage, each run through the four-state bench, placed the fault in the scan
+  chain reordering: it moved the end of each chain to the new last flop at
+  the input of the first buffer on the way to ``scan_out``, and in seven
+  chains that buffer, put in by the placement's repair, also fed the
+  function. The stage now moves only the pin that starts the run of buffers
+  serving ``scan_out`` alone. The fault came in with the reordering in run
+  R5, whose ECO stop left it unseen.
+* The clock report: skew 94.5 ps and insertion delay 355.6 ps at SS against
+  80 and 350. The latest registers sat behind a tree of three registers
+  whose delay buffer the later legalisations had moved 11 um away (1,294 of
+  the 2,997 clock tree cells moved between the clock tree and the routing
+  stage), and the earliest register, ``u_control.u_regs.counter[0].low[17]_reg``
+  at 261.1 ps, hung from the first level of its leaf tree, 34 ps before the
+  next register. The clock tree cells are now fixed once balanced, and
+  registers more than two delay steps early get delay buffers of their own.
+* ``record``: the recorded figures are R4's.
+
+The register clock pins, the target that the leaf split was for, came to
+47.5 ps at TT, 51.5 ps at SS and 46.5 ps at FF (64.4 ps at TT in R5). The
+tree pins reached 68.6 ps at SS and the trunk 90.6% on M6 and M7.

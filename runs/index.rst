@@ -48,7 +48,8 @@ R1, R3 and R4 are whole ``signoff run`` results on the extracted layout (R1
 and R4 from ``make signoff`` in a fresh clone with an empty build folder). Their DRC column
 counts the router's markers and the kit deck's findings together. R2 gives
 the clock tree stage's estimates and was stopped during its global-route
-repair. The four runs are described in ``full_pass.rst``.
+repair. The four runs are described in the record First full passes to GDS and
+sign-off.
 
 R5 is ``make signoff`` in a fresh clone with an empty build folder, started at
 1501d10 and continued in the same clone at 72bf7af and b207572 after two
@@ -56,16 +57,17 @@ stops of the ECO. Its setup and hold are the ECO's own extraction of the
 routed database before the ECO, its DRC count the markers that the ECO's full
 route left, and its instance count that of the routed database. Trials T1 to
 T5 rebuilt the clock tree stage (T3 and T4 also the routing stage) on R4's
-placed database and are described in ``clock_tree.rst``.
+placed database and are described in the record Clock tree and hold trials.
 
-Records:
+Records, by title:
 
-* ``place_first.rst``: the first placement of the full design (P6).
-* ``forwarding_depth.rst``: the choice of ``FWD_DEPTH`` from P4, P6 and P8.
-* ``bench.rst``: bench figures, coverage and the mutants that survive.
-* ``own_checks.rst``: the project's own checks, each seen to fail once.
-* ``scan.rst``: scan insertion and the shift simulation.
-* ``backend_trial.rst``: the first clock tree, routing and GDS (T6).
-* ``full_pass.rst``: the first full passes to GDS and sign-off (R1 to R4).
-* ``clock_tree.rst``: the clock tree and hold trials T1 to T5.
-* ``closing.rst``: the closing run R5 and where it stopped.
+* First placement of the full design: P6.
+* Choice of the forwarding depth: ``FWD_DEPTH`` from P4, P6 and P8.
+* Bench, coverage and mutants: bench figures, coverage and the mutants that
+  survive.
+* Own checks seen to fail: the project's own checks, each seen to fail once.
+* Scan insertion: scan insertion and the shift simulation.
+* First clock tree, routing and GDS: trial T6.
+* First full passes to GDS and sign-off: R1 to R4.
+* Clock tree and hold trials: T1 to T5.
+* Closing runs: R5, the ECO trial E1, R6 and R7.

@@ -408,26 +408,31 @@ proc scan_reorder {} {
       }
       set tail [lindex $chain end]
 
-      # the pin that takes the last QN towards scan_out
+      # The pin that takes the last QN towards scan_out: the load that starts the run of buffers
+      # serving scan_out alone. Only that pin moves to the new last flop. A net on the way that
+      # feeds other logic as well (the last flop's QN, or a buffer that the placement repair put
+      # in for both) keeps its other loads: in run R6 the chain's end was moved at such a
+      # buffer's input, which rewired seven buffers of the function.
       set out_net [scan_port_net scan_out\[$number\]]
-      set out_term ""
-      while {$out_term eq ""} {
-        set driver [scan_driver $out_net]
+      set out_term [$block findBTerm scan_out\[$number\]]
+      while 1 {
+        set net [$out_term getNet]
+        set loads [expr {[llength [$net getBTerms]] + [llength [$net getITerms]] - 1}]
+        set driver [scan_driver $net]
         if {$driver eq "NULL"} {
           error "scan: scan_out\[$number\] has no driver"
         }
-        set input [[$driver getInst] findITerm A]
-        if {$input eq "NULL"} {
+        if {$loads > 1 || [scan_is_flop [$driver getInst]]} {
+          break
+        }
+        set out_term [[$driver getInst] findITerm A]
+        if {$out_term eq "NULL"} {
           error "scan: scan_out\[$number\] is driven by [[$driver getInst] getName], not a buffer"
         }
-        set out_net [$input getNet]
-        set source [scan_driver $out_net]
-        if {$source ne "NULL" && [scan_is_flop [$source getInst]]} {
-          if {[$source getInst] ne $tail} {
-            error "scan: scan_out\[$number\] is not fed by the last flop of its chain"
-          }
-          set out_term $input
-        }
+      }
+      lassign [scan_source [$out_term getNet]] kind source
+      if {$kind ne "flop" || $source ne $tail} {
+        error "scan: scan_out\[$number\] is not fed by the last flop of its chain"
       }
 
       # leaf groups, by the cell that drives each clock pin
