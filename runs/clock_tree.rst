@@ -103,5 +103,22 @@ stand wherever their readers in the packer are.
 Trial T5 split every leaf net of the tree builder whose registers spread over
 more than 40 um in two, with a copy of its buffer at the centroid of each
 half (36 nets in T4's tree). Its routing stage was stopped at the detailed
-route to leave the cores to run R5, so it has no extracted figure. The
-change is not in the flow.
+route to leave the cores to run R5. In R5 the worst register clock pins at
+TT sat on nine leaf nets of 13 to 17 registers, each driven by a BUFx12f or
+BUFx16f and spanning 47 to 59 um, so the wire and not the driver set their
+slew, and the split went into the flow at 979a1b7. Run R6 measured it: the
+worst register clock pin came to 47.5 ps at TT (64.4 in R5).
+
+R6 also showed what the split had not caused but made visible. Its latest
+registers, at 355.6 ps at SS, sat behind a tree of three registers whose
+delay buffer stood 11 um from where the balancing had put it: between the
+clock tree and the routing stage the legalisations around the repairs and
+the hold buffers had moved 1,294 of the 2,997 clock tree cells, and the
+balancing had judged the trees where they stood before. Its earliest
+register, ``u_control.u_regs.counter[0].low[17]_reg`` at 261.1 ps, hung
+alone from the first level of its leaf tree, 34 ps before the next register.
+The clock tree stage now fixes every cell of both clock networks in place
+once the trees are balanced, and gives a register more than two delay steps
+(60 ps) before the latest tree delay buffers of its own next to its clock
+pin (one register in the tree of the committed flow). Runs R7 and R8 measure
+both.

@@ -1,8 +1,8 @@
 Closing runs
 ============
 
-This record holds the closing runs R5, R6 and R7 and the ECO trial E1 on R5's
-routed database between them.
+This record holds the closing runs R5 to R8 and the ECO trial E1 on R5's
+routed database.
 
 Run R5
 ------
@@ -205,3 +205,38 @@ nothing left to hold). It failed on three counts:
 The register clock pins, the target that the leaf split was for, came to
 47.5 ps at TT, 51.5 ps at SS and 46.5 ps at FF (64.4 ps at TT in R5). The
 tree pins reached 68.6 ps at SS and the trunk 90.6% on M6 and M7.
+
+Run R7
+------
+
+Run R7 is ``make signoff NUM_CORES=4`` in a fresh clone, started at fe86790
+(clock tree cells fixed once balanced, early registers delayed on their
+own) and brought to 93787fe during synthesis (the ECO's second attempt
+back). It carried R6's scan fault, so it was stopped after its routing stage
+(413 s placement, 237 s clock tree, 2,589 s routing, 2,565 hold buffers) and
+served only to measure the tree. ``scripts/clock_report.tcl`` on its routed
+database, extracted, before the ECO:
+
+==================================  ============  ============  ============
+Figure                              R5 (routed)   R6 (final)    R7 (routed)
+==================================  ============  ============  ============
+insertion delay, SS (ps)            332.2         355.6         340.3
+skew over the registers, SS (ps)    71.9          94.5          62.1
+earliest register, SS (ps)          260.3         261.1         278.2
+worst register clock pin, TT (ps)   64.4          47.5          59.0
+worst register clock pin, SS (ps)   --            51.5          62.5
+worst clock tree pin, SS (ps)       67.4          68.6          68.2
+trunk on M6 and M7                  91.0%         90.6%         91.0%
+==================================  ============  ============  ============
+
+Skew and insertion delay came back within the specification, and the skew
+met the flow's own aim of 70 ps. One delay buffer went in for
+``u_control.u_regs.counter[0].low[17]_reg``. The worst register clock pin at
+TT rose to 59.0 ps, 1.0 ps inside sign-off's limit, at
+``u_control.u_regs.template[8].shadow[13]_reg``: its leaf net holds 12
+registers and a dummy load of the tree builder over 34 x 23 um, and the leaf
+split passes over every net that carries such a dummy load. Its buffer drives
+the net at 16.8 ps, and the wire to the far register takes the slew to
+59.0 ps. In R6 the same net, with the same cells in the same places, read
+less than 47.5 ps; the wires of the two runs differ, and why this net's did
+was not found.

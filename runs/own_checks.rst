@@ -54,6 +54,14 @@ and are not kept.
        128 cycles of the table clear
      - ``exp_tvalid``, ``exp_tlast`` and ``exp_tkeep`` unknown from
        250500 ps and a FAIL line, exit 1
+   * - ``scripts/four_state.sh --netlist``
+     - the final netlist of run R6, whose scan reordering had rewired seven
+       buffers of the function (a fault of the flow, not made for the test),
+       and netlists written after each step of the clock tree stage of
+       fe86790 run on R6's placed database
+     - ``four_state: no export message was taken`` and ``FAIL ... 0
+       messages`` on the final netlist and on every netlist from the
+       reordering on, exit 1; PASS on the netlists before it
    * - ``scripts/check_views.tcl``
      - the ungraded slow model of run R4, a LEF with ``ev_i_data[0]`` moved
        by 0.216 um, and R4's LEF with obstructions on M8, M9 and the implant
