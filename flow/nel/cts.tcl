@@ -59,9 +59,44 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
+# The M7 power straps, as x spans in um. A vertical trunk run under one of them cannot use M7,
+# and in run R8 the router took four such runs, 147.6 um, to M5, which left 89.8% of the trunk
+# on M6 and M7: every run that it moved lay at the x of a trunk or gate buffer under a strap.
+set m7_straps {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M7"} {
+        lappend m7_straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set m7_straps [lsort -unique -real -index 0 $m7_straps]
+set strap_clearance 0.7
+
+# a cell of this width at x, moved the least so that it stands clear of every M7 strap
+proc clear_of_straps {x width} {
+  foreach strap $::m7_straps {
+    lassign $strap left right
+    if {$x + $width > $left - $::strap_clearance && $x < $right + $::strap_clearance} {
+      set to_left [expr {$left - $::strap_clearance - $width}]
+      set to_right [expr {$right + $::strap_clearance}]
+      return [expr {$x - $to_left < $to_right - $x ? $to_left : $to_right}]
+    }
+  }
+  return $x
+}
+
 set db [ord::get_db]
 proc place_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  if {[string match clk_trunk_* $name] || [string match clk_gates_* $name]} {
+    set x [clear_of_straps $x [expr {[[$::db findMaster $master] getWidth] / double($::dbu)}]]
+  }
   lassign [legal_point $x $y] x y
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setOrient R0
@@ -390,6 +425,24 @@ clock_tree_synthesis -clk_nets [join [concat $register_nets $gated_nets [list $r
 set ring_root [$block findInst clk_ring_root]
 lassign [legal_point [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {$core_top - 1.0}]] x y
 $ring_root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+
+# the tree builder also moves the trunk's leaf buffers, so every trunk and gate buffer is put
+# clear of the M7 straps again
+set cleared 0
+foreach inst [$block getInsts] {
+  if {![string match clk_trunk_* [$inst getName]] && ![string match clk_gates_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getOrigin] x y
+  set x [expr {$x / double($dbu)}]
+  set new_x [clear_of_straps $x [expr {[[$inst getMaster] getWidth] / double($dbu)}]]
+  if {$new_x != $x} {
+    lassign [legal_point $new_x [expr {$y / double($dbu)}]] x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    incr cleared
+  }
+}
+puts "cts: $cleared trunk and gate buffers moved clear of the M7 straps"
 
 # Leaf nets of the tree builder that spread over more than 40 um are split in two, each half
 # driven by a copy of the leaf buffer at its centroid. In run R5 the worst register clock pins
