@@ -240,3 +240,56 @@ the net at 16.8 ps, and the wire to the far register takes the slew to
 59.0 ps. In R6 the same net, with the same cells in the same places, read
 less than 47.5 ps; the wires of the two runs differ, and why this net's did
 was not found.
+
+Run R8
+------
+
+Run R8 is ``make signoff NUM_CORES=4`` in a fresh clone, started at cce30c8
+(the scan reordering fixed) and brought to 6b3d753 (the pending list
+emptied) during placement. Its ``make`` was stopped once during the clock
+tree stage by a command meant for run R7's clone, and started again in the
+same clone, which kept synthesis, floorplan and placement by their content
+stamps and ran the clock tree stage again from the start. It was stopped in
+the ECO's second round, to leave the cores to run R9, once its routed
+database had shown the trunk share below.
+
+=====================  ============  =====================================
+Stage                  Time (s)      Note
+=====================  ============  =====================================
+synthesis              63
+floorplan              26
+placement              485
+clock tree             245           latest tree 339.9 ps on global-route
+                                     parasitics
+routing                2,763         2,588 hold buffers, 0 router markers
+ECO                    stopped       round 1 routed in its third attempt
+=====================  ============  =====================================
+
+The ECO's report::
+
+  eco: as routed, setup slow 14.19, setup fast 176.36, hold slow 12.68, hold fast -4.74 ps
+  eco: round 1, 187 cells added, resized or moved (181 added), 365 nets to route again (184 had wires)
+  eco: round 1, route attempt 1 (wires of unchanged nets kept)
+  eco: round 1, attempt 1 stopped with DRT-1231 on u_control.u_regs.template\[9\].active\[9\]_reg/SE, cell unchanged
+  eco: round 1, route attempt 2 (nets of the lost pins routed again too)
+  eco: round 1, attempt 2 stopped with DRT-1231 on exp_tdata\[214\]_reg/SE, cell unchanged
+  eco: round 1, route attempt 3 (every signal net routed again)
+  eco: round 1 routed in attempt 3 with 0 markers
+  eco: after round 1, setup slow 15.19, setup fast 172.74, hold slow 13.70, hold fast 1.42 ps
+
+The first attempt stopped on the same pin as in R5 and trial E1. The clock
+report on the routed database, extracted, before the ECO: skew 58.1 ps and
+insertion delay 335.6 ps at SS (earliest register 277.4 ps, latest 335.6 ps
+at ``u_control.u_regs.template[15].active[13]_reg``), worst register clock
+pin 56.9 ps at TT and 61.5 ps at SS, worst tree pin 69.6 ps at SS, and
+89.8% of the trunk on M6 and M7, under the 90% of the specification.
+
+Of the trunk's 1,643.0 um, 147.6 um ran on M5, in vertical runs of the nets
+``clk_trunk_3_001``, ``clk_trunk_3_001_gates``, ``clk_trunk_3_011`` and
+``clk_trunk_3_011_gates``. About 115 um of them lay at x = 81.8 to 83.0 um
+and 113.9 um, the x of trunk and gate buffers that stood under or at the
+edge of an M7 power strap (the straps stand in pairs every 10.8 um), where
+M7 has no track; about 21 um ran at x = 99.1 um from the buffer
+``clk_trunk_3_001``, which stands clear of the straps. R7's trunk had the
+same runs except one, which the router had put on M7 (91.0%). Since 92abef4 the
+trunk and gate buffers stand 0.7 um clear of the M7 straps.
