@@ -4,8 +4,8 @@ NAT event logging engine design review
 The plan was reviewed in two rounds by reviewers who had no part in it. Each
 finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
-S6 from the second, which checked the fixed plan. Findings G1 to G8 come from
-the gate-level and layout runs up to run R4 and are fixed in the testbench,
+S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
+the gate-level and layout runs R4 to R8 and are fixed in the testbench,
 the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
@@ -198,12 +198,16 @@ and says "not run" until then.
        judged on wires that no longer existed. Sign-off read -3.7 ps of hold
        at FF on two scan inputs in run R4.
      - medium
-     - The ECO reroutes only the nets that it created or whose pins moved,
-       extracts again after each round, and repeats until hold is at least
-       1.6 ps, the largest amount by which its timing read above sign-off's.
-     - sign-off ``slack`` of run R4's database after the ECO, and the ECO
-       of run R5
-     - passes on R4 (hold +2.5 ps at FF), open on R5, where the ECO stops
+     - The ECO routes first only the nets that it created or whose pins
+       moved, each step in a session of its own, extracts again after each
+       round, and repeats until hold is at least 1.6 ps, the largest amount
+       by which its timing read above sign-off's. Where the router stops on a
+       lost access point it routes the lost pins' nets again, and then every
+       net, each from the same database in a fresh session.
+     - sign-off ``slack`` after the ECO of runs R4 and R6, and the ECO trial
+       E1 on run R5's database
+     - passes on R6 (hold +3.2 ps at FF, 0 markers, routed in the first
+       attempt in both rounds) and in E1 (0 markers after the full route)
    * - G3
      - Run R4 placed 5,610 hold buffers, 3,471 of them in front of a scan
        input. The chains were stitched by location before the clock tree, so
@@ -238,9 +242,12 @@ and says "not run" until then.
      - One register clock pin reached 60.5 ps of slew at TT against 60 ps in
        run R4, on a leaf whose registers spread over 48 um.
      - low
-     - The tree builder's sink clusters are kept to 35 um.
-     - clock report of run R5's routed database
-     - open (64.4 ps at TT)
+     - The tree builder's sink clusters are kept to 35 um, and every leaf
+       net of registers over 40 um is split in two with a copy of its buffer
+       (since 979a1b7).
+     - clock report and sign-off ``clocks`` of run R6's final database, and
+       the clock report of R7's and R8's routed databases
+     - passes (47.5 ps at TT in R6, 59.0 ps in R7, 56.9 ps in R8)
    * - G7
      - In shift mode the clock report found no arrival at the 8,401 registers
        behind clock gates whose test enable is held at 1, and passed.
@@ -258,6 +265,40 @@ and says "not run" until then.
      - The views script puts the block's own port timing, with every derate
        in force, into each model, and a view check compares the models and
        the LEF with the design.
-     - view check of the views rebuilt from run R4, and R4's ungraded
-       model, which fails
-     - passes on R4, not run on R5
+     - view check of the views rebuilt from run R4 and of run R6's views,
+       and R4's ungraded model, which fails
+     - passes on R4 and R6
+   * - G9
+     - The scan chains, ordered again after the clock tree, had their end
+       moved to the new last flop at the input of the first buffer towards
+       ``scan_out``. In seven chains that buffer also fed the function, so
+       run R6's netlist differed from the RTL in 26 registers' next states,
+       and every gate-level bench run and the four-state netlist run failed.
+     - high
+     - Only the pin that starts the run of buffers serving ``scan_out`` alone
+       moves.
+     - sign-off ``equiv``, ``rtl`` and ``gatesim``, and the four-state run on
+       the final netlist
+     - open: the four-state run passes on the netlist of the clock tree stage
+       with the fixed reordering; no sign-off has run on it
+   * - G10
+     - The clock trees were balanced where their cells stood after the tree
+       stage, and the legalisations around the later repairs moved 1,294 of
+       2,997 clock tree cells. In run R6 a padded tree of three registers
+       became the latest (insertion delay 355.6 ps at SS), and a register
+       hung from the first level of its leaf tree set the skew (94.5 ps).
+     - medium
+     - The clock tree cells are fixed once balanced, and a register more
+       than two delay steps early gets delay buffers of its own.
+     - clock report of the routed and the final database
+     - passes on R7's and R8's routed databases (skew 62.1 and 58.1 ps,
+       insertion delay 340.3 and 335.6 ps at SS)
+   * - G11
+     - Four vertical trunk runs lay under M7 power straps, where M7 has no
+       track, and the router took them to M5: 89.8% of the trunk on M6 and
+       M7 in run R8, against at least 90%.
+     - medium
+     - Trunk and gate buffers stand 0.7 um clear of the M7 straps.
+     - clock report of the routed and the final database
+     - not run
+

@@ -8,8 +8,7 @@ a 32-bit log ticket, and exports each closed entry as a 32-byte record in IPFIX
 messages on a 256-bit AXI4-Stream port through a 16 KB spill buffer (two 256x256
 RAM macros). A daisy-chained register ring on its own 200 MHz clock holds the
 configuration, the template and the counters. The target is ASAP7 at long-life
-grade. The specification is `doc/plan.rst`, the ports and registers are in
-`doc/interface.rst`.
+grade. The specification and the interface specification are in `doc/`.
 
 ![Routed layout of run R5 at the end of the routing stage: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_routed.png)
 
@@ -22,15 +21,21 @@ and the flow from synthesis through scan, clock tree, routing, ECO and GDS are
 complete at full size, the outline is fixed and the RTL has not changed since
 the freeze candidate a46c798.
 
-The last run that reached sign-off is run R4 (`make signoff` at commit 57a34af
-in a fresh clone). The flow committed now differs from R4's in the clock tree,
-the scan chain order, the hold repair and the ECO, and its closing run R5
-(started at 1501d10, fixed in the same clone at 72bf7af and b207572) did not
-get past the ECO: the router stopped on pins of cells that the ECO had not
-touched, and the full route that followed left 418 markers. The table gives
-R4's sign-off figures and, where the flow has changed them, R5's figures from
-its routed database before the ECO. Runs R1 to R5 and the clock tree trials
-are in `runs/`, the R5 record in `runs/closing.rst`.
+The closing runs R6 to R8 (`make signoff` in fresh clones, record Closing
+runs in `runs/`) each found a fault that the flow now mends, and none of them
+is a sign-off of the committed flow:
+
+- R6 (979a1b7, ECO scripts of ecf25ad) ran to the end. Sign-off passed
+  slack, DRC, LVS, routing and the clock pins, and failed on equivalence,
+  because the scan reordering had rewired seven buffers of the function
+  (fixed in cce30c8), and on the clock report (skew 94.5 ps, insertion
+  delay 355.6 ps, fixed in fe86790).
+- R7 (fe86790) was stopped after routing, having shown the clock tree fix.
+- R8 (cce30c8) was stopped in the ECO once its routed database put 89.8% of
+  the clock trunk on M6 and M7 against 90% (fixed in 92abef4).
+
+The flow at 92abef4 has not been run to the end. The table gives the
+figures of the latest run that measured each target, and says which.
 
 | Target (specification) | Limit | Measured | Margin | Run |
 |---|---|---|---|---|
@@ -38,38 +43,39 @@ are in `runs/`, the R5 record in `runs/closing.rst`.
 | Sequence numbers | gapless | 0 gaps | met | bench `+test=workload` |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | met | bench `+test=workload` |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 | +0.0071 | bench `+test=saturate` |
-| Size | about 50,000 placed instances | 66,268 cells at routing (R5), 70,464 final (R4) | 33% over (R5) | R5, R4 |
-| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | met | R4, R5 |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +16.4 ps signed off (R4); +12.0 ps extracted before the ECO (R5) | +12.0 ps | R4, R5 |
-| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met | R4 |
-| Hold at SS, TT and FF | 8 ps uncertainty | -3.7 ps at FF signed off (R4); +0.8 ps after R5's first ECO round, on a database with 418 markers | open | R4, R5 |
-| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 15.7 ps | met | R4 |
-| SLVT share | at most 35% of cells | 9.0% at the clock tree (R5), 9.3% final (R4) | 26 points | R5, R4 |
-| Maximum transition, data | 150 ps | 0 pins over | met | R4 |
-| Clock slew at every tree pin | 75 ps | 67.4 ps at SS, extracted before the ECO | 7.6 ps | R5 |
-| Clock slew at register clock pins (sign-off) | 60 ps at TT | 64.4 ps, extracted before the ECO (fails) | -4.4 ps | R5 |
-| Core skew | 80 ps | 71.9 ps over the registers and with the macro clock pins | 8.1 ps | R5 |
-| Insertion delay | 350 ps | 332.2 ps at SS | 17.8 ps | R5 |
-| Clock trunk on M6 and M7 | at least 90% | 91.0% | 1.0 point | R5 |
+| Size | about 50,000 placed instances | 66,867 placed cells (R6 final) | 34% over | R6 |
+| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | met | R6 |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +11.9 ps, signed off on R6's final database | +11.9 ps | R6 |
+| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met | R6 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +3.2 ps at FF, signed off (R6); +1.4 ps after R8's first ECO round | +3.2 ps | R6, R8 |
+| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 15.8 ps | met | R6 |
+| SLVT share | at most 35% of cells | 8.8% | 26 points | R6 |
+| Maximum transition, data | 150 ps | 0 pins over | met | R6 |
+| Clock slew at every tree pin | 75 ps | 69.6 ps at SS, extracted before the ECO | 5.4 ps | R8 |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 56.9 ps, extracted before the ECO | 3.1 ps | R8 |
+| Core skew | 80 ps | 58.1 ps at SS, extracted before the ECO | 21.9 ps | R8 |
+| Insertion delay | 350 ps | 335.6 ps at SS, extracted before the ECO | 14.4 ps | R8 |
+| Clock trunk on M6 and M7 | at least 90% | 89.8% (fails) | -0.2 points | R8 |
 | Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | 0.80 points | R4 |
-| Routing, DRC, LVS | clean | R4: 0 router markers, DRC and LVS pass; R5: 418 markers after the ECO (fails) | open | R4, R5 |
-| Scan | full scan, chains within one clock | 8 chains, shift simulation passes on R4's final netlist | met | R4 |
-| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL and on R4's final netlist | met | R4 |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met | R6 |
+| Scan | full scan, chains within one clock | 8 chains, shift simulation passes on R6's final netlist | met | R6 |
+| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL, and on the clock tree stage's netlist with the fixed scan reordering (run on R6's placed database) | met on those; no final netlist yet | RTL, trial |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | met | bench |
-| Sign-off | SIGNOFF PASS | R4: 25 checks pass, slack and clocks fail; R5: not reached | open | R4, R5 |
+| Sign-off | SIGNOFF PASS | R6: 20 checks pass, equivalence, gate-level runs, crossings, power, IR, clocks and record fail | open | R6 |
 
 Open items and known weaknesses:
 
-- The ECO stops on run R5's database. Its incremental route lost the access
-  points of pins on cells that it had not touched (DRT-1231), and the full
-  route after that left 418 markers. The cause is not established.
-- The register clock pin slew at TT is 64.4 ps against 60 ps on R5's routed
-  database, on the leaf nets of the template registers, which spread over up
-  to 80 um behind one clock gate. Splitting such leaf nets (trial T5) was not
-  measured. It stands in `signoff/pending`.
-- Skew (71.9 ps) and insertion delay (332.2 ps) meet the specification but
-  miss the flow's own aims of 70 and 330 ps, because the tree builder leaves
-  some branches of a leaf tree a level short.
+- No run of the committed flow has reached sign-off. R6's netlist was
+  functionally wrong, and sign-off's power and IR checks could not run on
+  it, so the IR figure is still run R4's.
+- The ECO's incremental route stops on a pin of an unchanged cell (DRT-1231)
+  in some runs (R5 and R8, on the same pin) and not in others (R6); the
+  ECO then routes every net again in a fresh session, which took about 30
+  minutes a round. The cause of the lost access points is not established.
+- The insertion delay (335.6 ps in R8) meets the specification but misses
+  the flow's own aim of 330 ps, and the register clock pins at TT (56.9 ps)
+  miss its aim of 55 ps. The leaf split passes over leaf nets that hold a
+  dummy load of the tree builder (R7's worst pin sat on one).
 - Timing and power of paths that touch the regfile and RAM macros are
   estimates, because the kit's views of them are typical only and carry no
   real power.
@@ -85,10 +91,12 @@ Open items and known weaknesses:
   specification asks for a beat in every such cycle. The bench does not
   check that rule strictly.
 - The specification gives an occupancy of at most 6 for `rq_room2`, the RTL
-  uses 4, and at 6 an expiry record could be lost (`runs/bench.rst`).
-- Four mutants survive, three of them equivalent (`runs/bench.rst`).
+  uses 4, and at 6 an expiry record could be lost (record Bench, coverage
+  and mutants).
+- Four mutants survive, three of them equivalent (record Bench, coverage and
+  mutants).
 - Views, margins, the area account and the integration notes give run R4's
-  figures, since R5 has no final database.
+  figures, since no later run has a final database free of faults.
 
 ## Tools
 
@@ -110,7 +118,7 @@ the block off.
 | `make model-test` | the reference model's own checks |
 | `make picture` | a picture of the placed database (`runs/nel_place.png`) |
 | `make picture-final` | the routed layout picture above, from the final database |
-| `make reports RUN=R5 COMMIT=...` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
+| `make reports RUN=R9 COMMIT=...` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
 | `make cts route eco final` | clock trunk and tree, routing, the ECO on the routed database, filler and GDS |
 | `make views` | GDS, LEF, graded Liberty and SPEF per corner, netlist, and SDC for `func` and `shift` into `build/nel/views/` |
 | `make signoff` | every stage to GDS and the views, then `signoff run` beside the feed-point, clock, SLVT, scan shift, four-state (RTL and final netlist) and view scripts; fails if any fails |
