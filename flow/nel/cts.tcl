@@ -59,9 +59,11 @@ proc legal_point {x y} {
   return [list $x $y]
 }
 
-# The M7 power straps, as x spans in um. A vertical trunk run under one of them cannot use M7,
-# and in run R8 the router took four such runs, 147.6 um, to M5, which left 89.8% of the trunk
-# on M6 and M7: every run that it moved lay at the x of a trunk or gate buffer under a strap.
+# The M7 power straps, as x spans in um. A vertical trunk run under one of them cannot use M7.
+# In run R8 the router took 147.6 um of vertical trunk runs to M5, which left 89.8% of the
+# trunk on M6 and M7, and about 115 um of them lay at the x of trunk and gate buffers under or
+# at the edge of a strap. Run R9, with this clearance, still put 138.5 um on M5 (89.2%), some
+# of it up to 1.8 um from any strap, so the straps are not the only cause.
 set m7_straps {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -77,6 +79,20 @@ foreach net [$block getNets] {
 }
 set m7_straps [lsort -unique -real -index 0 $m7_straps]
 set strap_clearance 0.7
+
+# The straps stand in VDD and VSS pairs 0.128 um apart, so straps closer than a buffer and the
+# clearance on both sides are one band; cleared of the first strap of a pair alone, a buffer
+# landed on the second (12 trunk and gate buffers in run R9).
+set bands {}
+foreach strap $m7_straps {
+  lassign $strap left right
+  if {[llength $bands] && $left - [lindex $bands end 1] < 2 * $strap_clearance + 1.5} {
+    lset bands end 1 [expr {max([lindex $bands end 1], $right)}]
+  } else {
+    lappend bands [list $left $right]
+  }
+}
+set m7_straps $bands
 
 # a cell of this width at x, moved the least so that it stands clear of every M7 strap
 proc clear_of_straps {x width} {
