@@ -293,3 +293,48 @@ M7 has no track; about 21 um ran at x = 99.1 um from the buffer
 ``clk_trunk_3_001``, which stands clear of the straps. R7's trunk had the
 same runs except one, which the router had put on M7 (91.0%). Since 92abef4 the
 trunk and gate buffers stand 0.7 um clear of the M7 straps.
+
+Run R9
+------
+
+Run R9 is ``make signoff NUM_CORES=4`` in a fresh clone with an empty build
+folder at 92abef4 (trunk and gate buffers 0.7 um clear of the M7 straps).
+Synthesis took 74 s, the floorplan 33 s, placement 583 s, the clock tree
+stage 264 s (40 buffers moved clear of the straps) and routing 2,719 s
+(2,665 hold buffers, 0 router markers). Its ECO's first route attempt
+stopped with DRT-1231 on ``u_scanner.hsh_slot[5]_reg/SI``, a pin of an
+unchanged cell, and the run was stopped in that ECO round, before a final
+database. Its figures below are ``scripts/clock_report.tcl`` on the routed database,
+extracted, before the ECO.
+
+==================================  ============  ============
+Figure                              R8 (routed)   R9 (routed)
+==================================  ============  ============
+insertion delay, SS (ps)            335.6         335.8
+skew over the registers, SS (ps)    58.1          54.8
+worst register clock pin, TT (ps)   56.9          61.9
+worst register clock pin, SS (ps)   61.5          64.1
+worst clock tree pin, SS (ps)       69.6          67.2
+trunk on M6 and M7                  89.8%         89.2%
+==================================  ============  ============
+
+Two targets fail on R9's routed database:
+
+* The trunk share stayed under 90% (138.5 um on M5 in the same four nets).
+  The clearance code moved a buffer clear of the first strap of a VDD and
+  VSS pair onto the second, so 12 trunk and gate buffers still stood within
+  0.7 um of a strap; e60513c treats the pair as one band (4 left within
+  0.7 um in a clock tree stage run on R9's placement). But some of the M5
+  runs lay up to 1.8 um from any strap, so the straps are not the whole
+  cause. The other clock nets did not crowd M7 there: between x = 70 and
+  125 um they held 2.2 mm of M7, about 2% of its tracks in that strip. The
+  cause is not established.
+* The worst register clock pin at TT rose to 61.9 ps, over sign-off's limit
+  of 60 ps, at ``ev_o_data[75]_reg/CLK``. Its leaf net holds 12 registers and
+  one dummy load of the tree builder over 30 x 17 um, and the leaf split
+  passes over every net with such a load, as with R7's worst pin. Since the
+  commit after e60513c the split takes the dummy loads along with their
+  half: in clock tree stage trials on R8's and R9's placements 99 nets were
+  split instead of 36, and on R9's the latest tree read 346.2 ps on
+  global-route parasitics (341.0 ps in R9 itself), 3.8 ps inside the
+  insertion limit before extraction. No routed run has measured it yet.

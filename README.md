@@ -21,9 +21,9 @@ and the flow from synthesis through scan, clock tree, routing, ECO and GDS are
 complete at full size, the outline is fixed and the RTL has not changed since
 the freeze candidate a46c798.
 
-The closing runs R6 to R8 (`make signoff` in fresh clones, record Closing
-runs in `runs/`) each found a fault that the flow now mends, and none of them
-is a sign-off of the committed flow:
+The closing runs R6 to R9 (`make signoff` in fresh clones, record Closing
+runs in `runs/`) each found a fault that the flow mends since, and none of
+them is a sign-off of the committed flow:
 
 - R6 (979a1b7, ECO scripts of ecf25ad) ran to the end. Sign-off passed
   slack, DRC, LVS, routing and the clock pins, and failed on equivalence,
@@ -32,10 +32,15 @@ is a sign-off of the committed flow:
   delay 355.6 ps, fixed in fe86790).
 - R7 (fe86790) was stopped after routing, having shown the clock tree fix.
 - R8 (cce30c8) was stopped in the ECO once its routed database put 89.8% of
-  the clock trunk on M6 and M7 against 90% (fixed in 92abef4).
+  the clock trunk on M6 and M7 against 90%.
+- R9 (92abef4, buffers kept clear of the M7 straps) was stopped in the ECO.
+  Its routed database still put 89.2% of the trunk on M6 and M7, and one
+  register clock pin reached 61.9 ps at TT against 60 ps.
 
-The flow at 92abef4 has not been run to the end. The table gives the
-figures of the latest run that measured each target, and says which.
+The two commits after 92abef4 (M7 strap pairs as one band, the leaf split
+taking the tree builder's dummy loads along) have run through the clock
+tree stage only. The table gives the figures of the latest run that
+measured each target, and says which.
 
 | Target (specification) | Limit | Measured | Margin | Run |
 |---|---|---|---|---|
@@ -51,11 +56,11 @@ figures of the latest run that measured each target, and says which.
 | Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 15.8 ps | met | R6 |
 | SLVT share | at most 35% of cells | 8.8% | 26 points | R6 |
 | Maximum transition, data | 150 ps | 0 pins over | met | R6 |
-| Clock slew at every tree pin | 75 ps | 69.6 ps at SS, extracted before the ECO | 5.4 ps | R8 |
-| Clock slew at register clock pins (sign-off) | 60 ps at TT | 56.9 ps, extracted before the ECO | 3.1 ps | R8 |
-| Core skew | 80 ps | 58.1 ps at SS, extracted before the ECO | 21.9 ps | R8 |
-| Insertion delay | 350 ps | 335.6 ps at SS, extracted before the ECO | 14.4 ps | R8 |
-| Clock trunk on M6 and M7 | at least 90% | 89.8% (fails) | -0.2 points | R8 |
+| Clock slew at every tree pin | 75 ps | 67.2 ps at SS, extracted before the ECO | 7.8 ps | R9 |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 61.9 ps, extracted before the ECO (fails; R8 56.9 ps) | -1.9 ps | R9 |
+| Core skew | 80 ps | 54.8 ps at SS, extracted before the ECO | 25.2 ps | R9 |
+| Insertion delay | 350 ps | 335.8 ps at SS, extracted before the ECO | 14.2 ps | R9 |
+| Clock trunk on M6 and M7 | at least 90% | 89.2% (fails; R8 89.8%) | -0.8 points | R9 |
 | Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | 0.80 points | R4 |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met | R6 |
 | Scan | full scan, chains within one clock | 8 chains, shift simulation passes on R6's final netlist | met | R6 |
@@ -72,10 +77,16 @@ Open items and known weaknesses:
   in some runs (R5 and R8, on the same pin) and not in others (R6); the
   ECO then routes every net again in a fresh session, which took about 30
   minutes a round. The cause of the lost access points is not established.
-- The insertion delay (335.6 ps in R8) meets the specification but misses
-  the flow's own aim of 330 ps, and the register clock pins at TT (56.9 ps)
-  miss its aim of 55 ps. The leaf split passes over leaf nets that hold a
-  dummy load of the tree builder (R7's worst pin sat on one).
+- The clock trunk puts 89.2% of its wire on M6 and M7 (R9) against at
+  least 90%: the router takes vertical trunk runs in the control region to
+  M5. Keeping the buffers clear of the M7 straps did not cure it, and the
+  cause is not established.
+- One register clock pin reached 61.9 ps at TT in R9 against sign-off's
+  60 ps, on a leaf net that the leaf split had passed over because it holds
+  a dummy load of the tree builder; the split takes such nets since the
+  last flow commit, not yet run through routing.
+- The insertion delay (335.8 ps in R9) meets the specification but misses
+  the flow's own aim of 330 ps.
 - Timing and power of paths that touch the regfile and RAM macros are
   estimates, because the kit's views of them are typical only and carry no
   real power.
