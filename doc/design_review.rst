@@ -247,7 +247,9 @@ and says "not run" until then.
        (since 979a1b7).
      - clock report and sign-off ``clocks`` of run R6's final database, and
        the clock report of R7's and R8's routed databases
-     - passes (47.5 ps at TT in R6, 59.0 ps in R7, 56.9 ps in R8)
+     - open: 47.5 ps at TT in R6, 59.0 ps in R7, 56.9 ps in R8 and 61.9 ps
+       in R9, on a leaf net that a dummy load of the tree builder kept from
+       being split; the split takes such nets since 93440e5, not yet routed
    * - G7
      - In shift mode the clock report found no arrival at the 8,401 registers
        behind clock gates whose test enable is held at 1, and passed.
@@ -298,7 +300,9 @@ and says "not run" until then.
        track, and the router took them to M5: 89.8% of the trunk on M6 and
        M7 in run R8, against at least 90%.
      - medium
-     - Trunk and gate buffers stand 0.7 um clear of the M7 straps.
+     - Trunk and gate buffers stand 0.7 um clear of the M7 straps, a VDD and
+       VSS pair counting as one band (since e60513c).
      - clock report of the routed and the final database
-     - not run
+     - open: R9, cleared of single straps only, still put 89.2% on M6 and
+       M7, with M5 runs up to 1.8 um from any strap; cause not established
 

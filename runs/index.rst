@@ -26,6 +26,7 @@ R5   see note  4      ECO        +12.0           0               -11.4          
 R6   see note  4      sign-off   +11.9           0               +3.2           0         0    10,091           66,867
 R7   fe86790   4      routing    +14.8           0               -6.0           0         0    --               --
 R8   see note  4      ECO        +15.2           0               +1.4           0         0    --               --
+R9   92abef4   4      routing    +13.3           0               -6.0           0         0    --               --
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -62,14 +63,15 @@ route left, and its instance count that of the routed database. Trials T1 to
 T5 rebuilt the clock tree stage (T3 and T4 also the routing stage) on R4's
 placed database and are described in the record Clock tree and hold trials.
 
-R6 to R8 are ``make signoff`` in fresh clones with empty build folders. R6
+R6 to R9 are ``make signoff`` in fresh clones with empty build folders. R6
 started at 979a1b7 and took the ECO scripts of ecf25ad before its ECO stage;
 its row is sign-off's, on a final netlist that differed from the RTL (scan
 reordering fault). R7 (fe86790) was stopped after routing, and its setup and
 hold are the ECO's reading of the routed database. R8 started at cce30c8 and
 was stopped in the ECO, and its setup and hold are the ECO's after its first
-round. The three runs and the ECO trial E1 are described in the record
-Closing runs.
+round. R9 was stopped in its ECO's first round, and its setup and hold are
+the ECO's reading of the routed database. The four runs and the ECO trial E1
+are described in the record Closing runs.
 
 Records, by title:
 
@@ -81,5 +83,5 @@ Records, by title:
 * Scan insertion: scan insertion and the shift simulation.
 * First clock tree, routing and GDS: trial T6.
 * First full passes to GDS and sign-off: R1 to R4.
-* Clock tree and hold trials: T1 to T5, and the leaf split, fixed clock cells and early registers measured in R6 to R8.
-* Closing runs: R5, the ECO trial E1, and R6 to R8.
+* Clock tree and hold trials: T1 to T5, and the leaf split, fixed clock cells and early registers measured in R6 to R9.
+* Closing runs: R5, the ECO trial E1, and R6 to R9.

@@ -10,9 +10,9 @@ RAM macros). A daisy-chained register ring on its own 200 MHz clock holds the
 configuration, the template and the counters. The target is ASAP7 at long-life
 grade. The specification and the interface specification are in `doc/`.
 
-![Routed layout of run R5 at the end of the routing stage: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_routed.png)
+![Routed layout of run R9 at the end of the routing stage: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_routed.png)
 
-Routed database of run R5 before the ECO, M2 to M7 with the power straps and the cell fill left out, drawn by `scripts/layout_png.py` as `make picture-final` draws the final database.
+Routed database of run R9 before the ECO, M2 to M7 with the power straps and the cell fill left out, drawn by `scripts/layout_png.py` from a DEF written from `5_route.odb`, as `make picture-final` draws the final database.
 
 ## Status
 
