@@ -328,13 +328,14 @@ Two targets fail on R9's routed database:
   runs lay up to 1.8 um from any strap, so the straps are not the whole
   cause. The other clock nets did not crowd M7 there in the detailed route:
   between x = 70 and 125 um they held 2.2 mm of M7, about 2% of its tracks
-  in that strip. The global route did, it seems: the guides stored with
-  R9's routed database already put 47.9 um of ``clk_trunk_3_011`` and
-  49.6 um of ``clk_trunk_3_001`` on M5 (``clk_trunk_1_1``, outside that
-  strip, 5.7 um, the pin access alone), although the flow gives clock nets
-  the layers M6 and M7 only. That range covers all 2,235 clock nets, the
-  leaf nets too, so the trunk shares M6 and M7 with every leaf net in the
-  global route. Giving the range to the trunk nets alone was not tried.
+  in that strip. The global route already chose M5: the guides stored
+  with R9's routed database put 47.9 um of ``clk_trunk_3_011`` and 49.6 um
+  of ``clk_trunk_3_001`` on M5 (``clk_trunk_1_1``, outside that strip,
+  5.7 um, the pin access alone), although the flow gives clock nets the
+  layers M6 and M7 only. A global-route trial on R9's clock tree database
+  gave both nets 42.2 um of M5 guides whether the 2,251 other clock nets
+  kept their clock type or were set to signal nets, so the leaf nets taking
+  M6 and M7 from the trunk are not the cause either.
 * The worst register clock pin at TT rose to 61.9 ps, over sign-off's limit
   of 60 ps, at ``ev_o_data[75]_reg/CLK``. Its leaf net holds 12 registers and
   one dummy load of the tree builder over 30 x 17 um, and the leaf split
