@@ -333,9 +333,11 @@ Two targets fail on R9's routed database:
   of ``clk_trunk_3_001`` on M5 (``clk_trunk_1_1``, outside that strip,
   5.7 um, the pin access alone), although the flow gives clock nets the
   layers M6 and M7 only. A global-route trial on R9's clock tree database
-  gave both nets 42.2 um of M5 guides whether the 2,251 other clock nets
-  kept their clock type or were set to signal nets, so the leaf nets taking
-  M6 and M7 from the trunk are not the cause either.
+  gave both nets 42.2 um of M5 guides. A second trial set the 2,251 other
+  clock nets to signal nets, but the global router still found the same
+  2,271 clock nets (it takes them from the timing graph) and laid the same
+  guides, so whether the leaf nets take M6 and M7 from the trunk is not
+  settled.
 * The worst register clock pin at TT rose to 61.9 ps, over sign-off's limit
   of 60 ps, at ``ev_o_data[75]_reg/CLK``. Its leaf net holds 12 registers and
   one dummy load of the tree builder over 30 x 17 um, and the leaf split

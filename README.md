@@ -80,9 +80,8 @@ Open items and known weaknesses:
 - The clock trunk puts 89.2% of its wire on M6 and M7 (R9) against at
   least 90%: the router takes vertical trunk runs in the control region to
   M5. Keeping the buffers clear of the M7 straps did not cure it. The
-  global route's guides already put those runs on M5, with or without the
-  leaf clock nets on M6 and M7 beside them (a global-route trial); the
-  cause is not established.
+  global route's guides already put those runs on M5, although the flow
+  gives clock nets M6 and M7 only; the cause is not established.
 - One register clock pin reached 61.9 ps at TT in R9 against sign-off's
   60 ps, on a leaf net that the leaf split had passed over because it holds
   a dummy load of the tree builder; the split takes such nets since the
