@@ -37,9 +37,10 @@ them is a sign-off of the committed flow:
   Its routed database still put 89.2% of the trunk on M6 and M7, and one
   register clock pin reached 61.9 ps at TT against 60 ps.
 
-The two commits after 92abef4 (M7 strap pairs as one band, the leaf split
-taking the tree builder's dummy loads along) have run through the clock
-tree stage only. The table gives the figures of the latest run that
+The flow commits after 92abef4, e60513c (M7 strap pairs as one band) and
+93440e5 (the leaf split takes the tree builder's dummy loads along), have
+run through the clock tree stage only; the later commits change only the
+records. The table gives the figures of the latest run that
 measured each target, and says which.
 
 | Target (specification) | Limit | Measured | Margin | Run |
@@ -74,9 +75,10 @@ Open items and known weaknesses:
   functionally wrong, and sign-off's power and IR checks could not run on
   it, so the IR figure is still run R4's.
 - The ECO's incremental route stops on a pin of an unchanged cell (DRT-1231)
-  in some runs (R5 and R8, on the same pin) and not in others (R6); the
-  ECO then routes every net again in a fresh session, which took about 30
-  minutes a round. The cause of the lost access points is not established.
+  in some runs (R5 and R8 on the same pin, R9 on another) and not in others
+  (R6); the ECO then routes every net again in a fresh session, which took
+  about 30 minutes a round. The cause of the lost access points is not
+  established.
 - The clock trunk puts 89.2% of its wire on M6 and M7 (R9) against at
   least 90%: the router takes vertical trunk runs in the control region to
   M5. Keeping the buffers clear of the M7 straps did not cure it. The
