@@ -303,8 +303,18 @@ Synthesis took 74 s, the floorplan 33 s, placement 583 s, the clock tree
 stage 264 s (40 buffers moved clear of the straps) and routing 2,719 s
 (2,665 hold buffers, 0 router markers). Its ECO's first route attempt
 stopped with DRT-1231 on ``u_scanner.hsh_slot[5]_reg/SI``, a pin of an
-unchanged cell, and the run was stopped in that ECO round, before a final
-database. Its figures below are ``scripts/clock_report.tcl`` on the routed database,
+unchanged cell; the second, which routed that pin's net again in a fresh
+session, ended with no marker, and the ECO read setup +13.25 ps and hold
++0.01 ps at FF after round 1; round 2 routed in its first attempt and closed
+at +3.02 ps. The final stage and the views followed, and ``make signoff``
+ended with 7 of its 11 steps passing; its sign-off step ran again with
+``--record`` once the views were done. Sign-off passed 26 checks, the
+equivalence with the synthesised netlist and the RTL, every gate-level bench
+run, crossings, power (43.8 mW) and IR drop (2.17%) among them, with setup
++15.2 ps and hold +1.3 ps, and failed only ``clocks``: 62.3 ps at TT at
+``ev_o_data[75]_reg/CLK``, 4 of 13,354 pins over 60 ps. The four-state run
+passed on the final netlist, as did the scan shift and view checks; the
+three clock reports failed on the trunk share. Its figures below are ``scripts/clock_report.tcl`` on the routed database,
 extracted, before the ECO.
 
 ==================================  ============  ============

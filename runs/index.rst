@@ -26,7 +26,7 @@ R5   see note  4      ECO        +12.0           0               -11.4          
 R6   see note  4      sign-off   +11.9           0               +3.2           0         0    10,091           66,867
 R7   fe86790   4      routing    +14.8           0               -6.0           0         0    --               --
 R8   see note  4      ECO        +15.2           0               +1.4           0         0    --               --
-R9   92abef4   4      routing    +13.3           0               -6.0           0         0    --               --
+R9   92abef4   4      sign-off   +15.2           0               +1.3           0         0    10,101           66,988
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -69,8 +69,7 @@ its row is sign-off's, on a final netlist that differed from the RTL (scan
 reordering fault). R7 (fe86790) was stopped after routing, and its setup and
 hold are the ECO's reading of the routed database. R8 started at cce30c8 and
 was stopped in the ECO, and its setup and hold are the ECO's after its first
-round. R9 was stopped in its ECO's first round, and its setup and hold are
-the ECO's reading of the routed database. The four runs and the ECO trial E1
+round. R9 ran to the end; its row is sign-off's. The four runs and the ECO trial E1
 are described in the record Closing runs.
 
 Records, by title:

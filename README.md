@@ -33,9 +33,11 @@ them is a sign-off of the committed flow:
 - R7 (fe86790) was stopped after routing, having shown the clock tree fix.
 - R8 (cce30c8) was stopped in the ECO once its routed database put 89.8% of
   the clock trunk on M6 and M7 against 90%.
-- R9 (92abef4, buffers kept clear of the M7 straps) was stopped in the ECO.
-  Its routed database still put 89.2% of the trunk on M6 and M7, and one
-  register clock pin reached 61.9 ps at TT against 60 ps.
+- R9 (92abef4, buffers kept clear of the M7 straps) ran to the end.
+  Sign-off passed 26 checks, equivalence and every gate-level run among
+  them, and failed only on the register clock pins at TT (62.3 ps at one
+  pin against 60 ps). The project's clock report failed on the trunk: 89.2%
+  on M6 and M7 against 90%.
 
 The flow commits after 92abef4, e60513c (M7 strap pairs as one band) and
 93440e5 (the leaf split takes the tree builder's dummy loads along), have
@@ -49,31 +51,31 @@ measured each target, and says which.
 | Sequence numbers | gapless | 0 gaps | met | bench `+test=workload` |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | met | bench `+test=workload` |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 | +0.0071 | bench `+test=saturate` |
-| Size | about 50,000 placed instances | 66,867 placed cells (R6 final) | 34% over | R6 |
-| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | met | R6 |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +11.9 ps, signed off on R6's final database | +11.9 ps | R6 |
-| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met | R6 |
-| Hold at SS, TT and FF | 8 ps uncertainty | +3.2 ps at FF, signed off (R6); +1.4 ps after R8's first ECO round | +3.2 ps | R6, R8 |
-| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 15.8 ps | met | R6 |
-| SLVT share | at most 35% of cells | 8.8% | 26 points | R6 |
-| Maximum transition, data | 150 ps | 0 pins over | met | R6 |
+| Size | about 50,000 placed instances | 66,988 placed cells | 34% over | R9 |
+| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | met | R9 |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +15.2 ps, sign-off on the final database | +15.2 ps | R9 |
+| Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met | R9 |
+| Hold at SS, TT and FF | 8 ps uncertainty | +1.3 ps at FF, sign-off | +1.3 ps | R9 |
+| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 26.3 ps | met | R9 |
+| SLVT share | at most 35% of cells | 8.9% | 26 points | R9 |
+| Maximum transition, data | 150 ps | 0 pins over | met | R9 |
 | Clock slew at every tree pin | 75 ps | 67.2 ps at SS, extracted before the ECO | 7.8 ps | R9 |
-| Clock slew at register clock pins (sign-off) | 60 ps at TT | 61.9 ps, extracted before the ECO (fails; R8 56.9 ps) | -1.9 ps | R9 |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 62.3 ps at one pin, 4 pins over (fails; R8 56.9 ps routed) | -2.3 ps | R9 |
 | Core skew | 80 ps | 54.8 ps at SS, extracted before the ECO | 25.2 ps | R9 |
 | Insertion delay | 350 ps | 335.8 ps at SS, extracted before the ECO | 14.2 ps | R9 |
 | Clock trunk on M6 and M7 | at least 90% | 89.2% (fails; R8 89.8%) | -0.8 points | R9 |
-| Static IR drop | 3% per rail | 2.20%, 46.9 mW (estimate: macros at their specified power) | 0.80 points | R4 |
-| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met | R6 |
-| Scan | full scan, chains within one clock | 8 chains, shift simulation passes on R6's final netlist | met | R6 |
-| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL, and on the clock tree stage's netlist with the fixed scan reordering (run on R6's placed database) | met on those; no final netlist yet | RTL, trial |
+| Static IR drop | 3% per rail | 2.17%, 43.8 mW (estimate: macros at their specified power) | 0.83 points | R9 |
+| Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met | R9 |
+| Scan | full scan, chains within one clock | 8 chains, shift simulation passes on the final netlist | met | R9 |
+| Reset | no control output unknown after reset | four-state Icarus run passes on the RTL and on the final netlist | met | R9 |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | met | bench |
-| Sign-off | SIGNOFF PASS | R6: 20 checks pass, equivalence, gate-level runs, crossings, power, IR, clocks and record fail | open | R6 |
+| Sign-off | SIGNOFF PASS | 26 checks pass, `clocks` fails (TT pin slew) | open | R9 |
 
 Open items and known weaknesses:
 
-- No run of the committed flow has reached sign-off. R6's netlist was
-  functionally wrong, and sign-off's power and IR checks could not run on
-  it, so the IR figure is still run R4's.
+- No run of the committed flow has reached SIGNOFF PASS. R9 failed only on
+  the register clock pins at TT and, in the project's clock report, on the
+  trunk share.
 - The ECO's incremental route stops on a pin of an unchanged cell (DRT-1231)
   in some runs (R5 and R8 on the same pin, R9 on another) and not in others
   (R6); the ECO then routes every net again in a fresh session, which took
@@ -84,10 +86,10 @@ Open items and known weaknesses:
   M5. Keeping the buffers clear of the M7 straps did not cure it. The
   global route's guides already put those runs on M5, although the flow
   gives clock nets M6 and M7 only; the cause is not established.
-- One register clock pin reached 61.9 ps at TT in R9 against sign-off's
-  60 ps, on a leaf net that the leaf split had passed over because it holds
-  a dummy load of the tree builder; the split takes such nets since the
-  last flow commit, not yet run through routing.
+- One register clock pin reached 62.3 ps at TT in R9 against sign-off's
+  60 ps (4 pins over), on a leaf net that the leaf split had passed over because it holds
+  a dummy load of the tree builder; the split takes such nets since
+  93440e5, not yet run through routing. It stands in `signoff/pending`.
 - The insertion delay (335.8 ps in R9) meets the specification but misses
   the flow's own aim of 330 ps.
 - Timing and power of paths that touch the regfile and RAM macros are
@@ -109,8 +111,8 @@ Open items and known weaknesses:
   and mutants).
 - Four mutants survive, three of them equivalent (record Bench, coverage and
   mutants).
-- Views, margins, the area account and the integration notes give run R4's
-  figures, since no later run has a final database free of faults.
+- Views, margins, the area account and the integration notes still give run
+  R4's figures; R9's final database was not written into them.
 
 ## Tools
 
