@@ -247,8 +247,8 @@ and says "not run" until then.
        (since 979a1b7).
      - clock report and sign-off ``clocks`` of run R6's final database, and
        the clock report of R7's and R8's routed databases
-     - open: 47.5 ps at TT in R6, 59.0 ps in R7, 56.9 ps in R8 and 61.9 ps
-       in R9, on a leaf net that a dummy load of the tree builder kept from
+     - open: 47.5 ps at TT in R6, 59.0 ps in R7, 56.9 ps in R8 (routed) and
+       62.3 ps in R9 (sign-off), on a leaf net that a dummy load of the tree builder kept from
        being split; the split takes such nets since 93440e5, not yet routed
    * - G7
      - In shift mode the clock report found no arrival at the 8,401 registers
