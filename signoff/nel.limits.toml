@@ -1,5 +1,6 @@
 # The specification's limits for the block nel (NAT event logging engine).
 # Every period and port budget names its modes, since the first entry that matches binds.
+# The test clock of 100 MHz serves scan shift and scan capture alike.
 kind = "block"
 kit = "asap7"
 cells = 100000                 # ceiling: twice the planned 50,000
@@ -34,13 +35,13 @@ uncertainty_ns = [0.008, 0.150]
 
 [[timing.clock]]
 name = "clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = "ring_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.150]
 

@@ -15,6 +15,11 @@ sdc = ["flow/nel/nel.sdc"]
 name = "shift"
 sdc = ["flow/nel/nel.sdc"]
 
+# the stuck-at capture cycle of scan: test_mode 1, scan_en 0, both clocks at the test clock
+[[mode]]
+name = "capture"
+sdc = ["flow/nel/nel.sdc"]
+
 # The kit's only view of each macro, with its placeholder energy tables left out by
 # scripts/macro_libs.py, since the specification gives the macros' power.
 [[macro]]

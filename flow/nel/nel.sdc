@@ -5,8 +5,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set nel_mode $::env(NEL_MODE)
   set nel_grade flow
 }
-if {$nel_mode ni {func shift}} {
-  error "nel.sdc: mode $nel_mode is neither func nor shift"
+# func: functional operation; shift: the scan chains shift; capture: the stuck-at capture
+# cycle of scan, with the chains' functional inputs selected under test mode
+if {$nel_mode ni {func shift capture}} {
+  error "nel.sdc: mode $nel_mode is none of func, shift and capture"
 }
 
 # clocks, in ps and fF like the kit's Liberty
@@ -14,6 +16,7 @@ if {$nel_mode eq "func"} {
   create_clock -name clk -period 1000 [get_ports clk]
   create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 } else {
+  # shift and capture run on the tester's 100 MHz test clock, which drives both clock ports
   create_clock -name clk -period 10000 [get_ports clk]
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 }
@@ -21,7 +24,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
 
-# scan_en and test_mode are static: 0 in functional operation, 1 while the chains shift
+# scan_en and test_mode are static: both 0 in functional operation, both 1 while the chains
+# shift; in capture test_mode stays 1 (clock gates open, resets held off) and scan_en is 0
 if {$nel_grade eq "flow"} {
   # The flow leaves scan_en free, so that the shift paths into the scan inputs get their hold
   # repair with the functional clock. scan_en is then timed like an event input, which is
@@ -29,7 +33,9 @@ if {$nel_grade eq "flow"} {
   set_case_analysis 0 [get_ports test_mode]
   set_input_delay 400 -clock clk [get_ports scan_en]
 } else {
-  set_case_analysis [expr {$nel_mode eq "shift"}] [get_ports {test_mode scan_en}]
+  # test_mode is 1 in both test modes; scan_en is 1 only while the chains shift
+  set_case_analysis [expr {$nel_mode ne "func"}] [get_ports test_mode]
+  set_case_analysis [expr {$nel_mode eq "shift"}] [get_ports scan_en]
 }
 
 # drivers and loads
@@ -100,7 +106,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # crossings between clk and ring_clk
 # the clocks are asynchronous: every crossing is a two-flop synchronizer or data that the
 # four-phase handshake holds stable for several cycles, so each path is bounded to one core
-# period and has no hold check
+# period and has no hold check.
+# In shift the crossings carry no data: every chain stays in one domain and scan_en selects
+# the scan inputs. In capture the tester pulses clk and ring_clk in separate capture cycles,
+# never both in one (the pattern generator's clocking rule for the two domains, stated in the
+# integration notes): a crossing's source holds its shifted-in value while the other clock
+# captures, so no capture edge races it and the paths keep the same bound, far inside the
+# 10 ns test period, with no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # the same bound for the handshake request and write data going into the core
