@@ -209,7 +209,8 @@ proc arrival {pin} {
   return $latest
 }
 
-foreach mode {func shift} {
+set freed_gates {}
+foreach mode {func shift capture} {
   set ::env(SIGNOFF_MODE) $mode
   set ::env(SIGNOFF_ROLE) $corner
   set ::clock_tree_built 1
@@ -222,14 +223,16 @@ foreach mode {func shift} {
 
   # OpenSTA drops the ICG's unconditional CLK to GCLK arc while ENA+SE, the condition of an
   # arc with only a falling edge, is constant 1, so a gate whose enable the mode holds at 1
-  # (SE in shift mode) passes no rising edge and its registers go untimed. such a gate passes
+  # (SE in shift and capture) passes no rising edge and its registers go untimed. such a gate passes
   # the clock unchanged, so its enables are set don't-care, which cannot be undone, and the
-  # rising edge takes the unconditional arc as in func mode while the other constants stay
+  # rising edge takes the unconditional arc as in func mode while the other constants stay.
+  # a gate freed in shift stays freed in capture, so the count is of every gate freed so far
   set freed {}
   foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
     set enables [get_pins [list [get_full_name $gate]/ENA [get_full_name $gate]/SE]]
     if {"1" in [lmap pin $enables {sta::pin_sim_logic_value $pin}]} {
       lappend freed {*}$enables
+      dict set freed_gates [get_full_name $gate] $mode
     }
   }
   if {[llength $freed]} {
@@ -237,7 +240,7 @@ foreach mode {func shift} {
     suppress_message STA 1521
     set_logic_dc $freed
   }
-  figure freed_gates [expr {[llength $freed] / 2}] gates
+  figure freed_gates [dict size $freed_gates] gates
 
   # arrivals everywhere, as the path reads below start no search of their own
   sta::find_timing

@@ -7,7 +7,7 @@ import re
 import sys
 import tomllib
 
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 CORNERS = ("SS", "TT", "FF")
 CORNER_OF_ROLE = {"slow": "SS", "typical": "TT", "fast": "FF"}
 
