@@ -68,8 +68,21 @@ packet, with ``exp_tlast`` on its last beat. The usual AXI4-Stream rules hold.
 ``exp_tvalid`` does not wait for ``exp_tready``. Once ``exp_tvalid`` is high it
 stays high, and ``exp_tdata``, ``exp_tkeep`` and ``exp_tlast`` stay stable,
 until the beat is taken at an edge where ``exp_tvalid`` and ``exp_tready`` are
-both high. ``exp_tready`` may be low for any number of cycles. While it is
-high and a committed message is in the buffer, one beat leaves every cycle.
+both high. ``exp_tready`` may be low for any number of cycles.
+
+The drain shares the two spill RAMs with the packer, which goes first in the
+cases given in the specification (section Spill buffer and drain). A cycle
+with ``exp_tready`` high and ``exp_tvalid`` low can therefore fall while a
+committed message is in the buffer, inside a message as well as between two
+messages. Such an idle cycle falls where the packer takes the RAM that holds
+the next word, or in the first 4 cycles after a message is committed to an
+empty drain, which is the read latency of the RAMs. While ``TMPL_WORDS`` is 0
+and ``MAX_RECORDS`` is at least 4, at most 2 idle cycles fall on one message,
+counting those inside it and those before its first beat beyond the 4 cycles
+of latency. Template messages hold the packer's priority for longer, and no
+bound is given for a stream that carries them. The commit is not visible at
+the ports, so in general only the idle cycles inside a message can be judged
+there.
 
 Byte ``i`` of a beat is ``exp_tdata[8i+7:8i]`` with its enable
 ``exp_tkeep[i]``, and byte 0 of the first beat is byte 0 of the message.

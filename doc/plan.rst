@@ -294,8 +294,12 @@ Record queue
 The record queue holds 8 records. In each cycle it takes at most one eviction
 or count record from MRG and then one expiry record from the scanner. An
 eviction or count record that finds the queue full is dropped and counted as
-a dropped record. The scanner expires only when ``rq_room2`` is 1, that is,
-when the registered occupancy is at most 6. Expiry records are not lost.
+a dropped record. The queue sets ``rq_room2`` to 1 when its registered
+occupancy is at most 4, and the scanner expires only while ``rq_room2`` is 1.
+The expiry record lands one cycle after the decision, when at most two more
+records have entered (an eviction record and the expiry record of the slot
+before). It therefore meets at most 6 queued records and still fits beside an
+eviction record of its own cycle, so expiry records are not lost.
 
 Messages
 ~~~~~~~~
@@ -381,6 +385,19 @@ add ``T = ceil((16 + 4 * TMPL_WORDS) / 32)`` beats, and the ceiling becomes
 ``n * M / ((n+1) * M + T)``. One record a cycle is the peak rate. The
 saturated testbench run measures the sustained rate against a sign-off goal of
 0.95 records a cycle.
+
+The drain shares the spill RAMs with the packer. At one record a cycle the
+packer writes one word per record and one more per message, the word 0 held
+until the close, so both RAMs are busy in every cycle and the drain loses one
+beat per closed message. With ``k`` idle cycles a message the ceiling is
+``n / (n+1+k)``, and with ``k`` = 1 it is 46/48 = 0.958 records a cycle, which
+still meets the goal. Closes are at least ``n`` cycles apart, so a message
+meets two closes, and the bound of 2 idle cycles in the interface
+specification (section Export stream), only once in about ``n/2`` messages.
+Every message at that bound would give 46/49 = 0.939. The saturate run of the
+testbench on the RTL of commit 22a40a6 shows 0.9571 records a cycle, with 7
+of 166 messages at 2 idle cycles. With templates the packer holds the RAMs
+for longer, and the formula above is only an upper limit.
 
 Register ring
 -------------

@@ -24,9 +24,9 @@ The saturated run with a full template message after every data message
 exports 0.8649 records a cycle, fills the spill buffer and drops its first
 record only once the high-water mark is 512 words, as the specification
 requires. Without templates the saturated run must drop no record at all.
-With a drain that sends a beat in every cycle while committed messages wait,
-one record a cycle over its 9,500 cycles leaves about 200 words behind at the
-ceiling of 46/47, well inside the 512 words of the buffer. The RTL reaches a
+With a drain that loses one beat per closed message (section Export stream
+rule), one record a cycle over its 9,500 cycles leaves about 400 words behind
+at the ceiling of 46/48, inside the 512 words of the buffer. The RTL reaches a
 high-water mark of 408 words and drops nothing.
 
 Overdue entries
@@ -97,11 +97,9 @@ Mutant 101 admits an expiry record at seven queued records beside an
 eviction. The scanner expires only while ``rq_room2`` is 1, which the queue
 registers as an occupancy of at most 4, and the record lands one cycle later
 after at most two more records. An expiry record therefore meets at most six
-queued records, and the branch for seven is never taken. Note that the
-specification gives an occupancy of at most 6 for ``rq_room2`` (section
-Record queue). At that figure an expiry record could meet a full queue and be
-lost, against the rule that expiry records are not lost, so the RTL's limit
-of 4 is the one that holds.
+queued records, and the branch for seven is never taken. An occupancy of 6
+for ``rq_room2`` would let an expiry record meet a full queue and be lost, so
+the specification now gives the RTL's limit of 4 (section Record queue).
 
 Mutant 107 takes the reset off the read enable of one table bank. In the
 first cycle of a core reset a logged event or a scanner read still in flight
@@ -143,13 +141,134 @@ The no-drop rule of the saturate run now fails the mutant
 (``saturate: 55 records dropped at one record a cycle (high-water 512)``),
 and the sign-off draw counts it as caught.
 
-Note that the RTL itself leaves about one idle cycle a message in the
-saturated window, 177 in 8,000 cycles, while hundreds of committed words
-wait. The interface specification asks for one beat in every cycle while
-``exp_tready`` is high and a committed message is in the buffer (section
-Export stream), so the bench cannot hold the stream to that rule exactly. It
-holds it to the no-drop margin above instead, and the rate is judged by the
-sign-off goal.
+The RTL itself leaves about one idle cycle a message in the saturated
+window, 177 in 8,000 cycles, while hundreds of committed words wait. The
+next section gives the cause and the rule that the bench now checks.
+
+Export stream rule
+------------------
+
+The interface specification asked for one beat in every cycle while
+``exp_tready`` is high and a committed message is in the buffer. A probe in a
+copy of the bench printed the export ports and the drain, spill and packer
+state in every cycle of the saturate run (``+test=saturate``) on the RTL of
+commit 22a40a6. A typical close reads as follows, where ``cf`` is
+``close_fire``, ``wg`` the write grants (odd, even), ``pv`` the pending
+commit, ``rn`` and ``rf`` the near and far reads and ``cp`` the commit
+pointer::
+
+    cycle  tvalid tready tlast  cf  wg  pv  rn rf  read_ptr  cp
+    2067   1      1      0      1   01  0   1  0   41        57
+    2068   1      1      0      0   11  1   0  0   42        57
+    2069   1      1      0      0   10  1   1  0   42        57
+    2070   1      1      0      0   11  1   0  0   43        57
+    2071   1      1      0      0   00  0   1  1   43        104
+    2072   1      1      0      0   01  0   1  0   45        104
+    2073   1      1      0      0   10  0   1  0   46        104
+    2074   0      1      0      0   01  0   1  0   47        104
+    2075   1      1      0      0   10  0   1  0   48        104
+
+The close queues word 0 and the last word of its message at once. While its
+commit waits, the packer has write priority and takes both RAMs twice
+(cycles 2068 and 2070), so the drain reads nothing in those cycles. Once the
+commit lands, the drain reads both words of its window in one cycle (2071)
+and wins back one of the two reads. The net loss of one read reaches the
+port 3 cycles later as the idle cycle at 2074, inside the message being
+drained. In the 8,000-cycle window the probe counted 348 cycles with both
+RAMs written, 2 for each of the 174 closes, and 171 cycles with two reads.
+
+This is the arbitration that the specification gives (section Spill buffer
+and drain) and not a defect. At one record a cycle the packer writes one
+word per record and one more per message, and the drain needs one RAM access
+per beat, so the two RAMs are busy in every cycle and one side must yield.
+The RTL was not changed.
+
+The idle cycle falls wherever the read stream is at that moment. Of the 177
+idle cycles in the window, 173 fell inside a message, 3 between two messages
+while committed words waited and one in the message cut by the end of the
+window. 159 messages had one idle cycle and 7 had two. Closes are at least
+``n`` cycles apart at one record a cycle and each costs the drain one beat.
+A message of ``n+1`` beats drained in ``n+1+k`` cycles therefore meets at
+most two closes while ``n+1+k`` is below ``2n``, which holds for ``k`` = 2
+and ``n`` of 4 or more. The two-idle messages come
+about once in 23, as the drain slips 2 cycles a message against the closes.
+The bound was argued for eviction records at one a cycle. The buffer-full
+run, which adds expiry records, stays at 2 as well, but that load was not
+argued. With template messages the packer holds its priority while it builds
+the template and while it catches up with the queue, and the probe saw up to
+12 idle cycles in a data message of the saturate run with templates and 5 in
+a message of 6 beats in the ring runs. The interface specification therefore
+gives the bound of 2 only while ``TMPL_WORDS`` is 0 and ``MAX_RECORDS`` is at
+least 4 (section Export stream), and the ceiling becomes 46/48
+(specification, section Export ceiling).
+
+The commit is internal, so the bench judges a committed message from the
+ports in two ways. Inside a message, from its first beat to its last, the
+message is committed by definition. Between messages, only the saturate run
+without templates judges it, from the eviction tickets. There a closed
+message must wait once the tickets of 16 cycles earlier show more than
+``MAX_RECORDS`` + 8 eviction records beyond those already exported, since
+the open message holds at most ``MAX_RECORDS`` and the queue 8. The 16
+cycles cover the close, the commit and the 4 cycles of read latency. The
+bench counts every idle cycle with ``exp_tready`` high, places it by cycle
+and beat, and fails a message with more than 2 while the bound applies::
+
+    export: 187 idle cycles with exp_tready high inside messages, 4498 between them
+    export: 3 while a closed message waited, at most 2 on one message
+
+The patch ``tests/faults/export_idle.patch`` holds the second beat of every
+message in the drain for one cycle. It was applied to the RTL in a copy and
+the bench was run on it. The buffer-full run, which the previous bench
+passed on the patch, now fails with
+``export: 3 idle cycles on the message ending at cycle 7408, from cycle 7360
+after 1 beats`` and ``BENCH FAIL``, and the saturate run fails with the same
+message at cycle 1401. Without the patch both runs pass. The patch also
+drops 81 records in the saturate run. Once records are dropped, the ticket
+count overstates what waits, so the judgement between messages is sound only
+in a run that drops nothing, as the saturate run must.
+
+==================================  =====================  ==========================
+Saturate run                        Before                 After
+==================================  =====================  ==========================
+records a cycle                     0.9571                 0.9571
+idle cycles inside messages         not checked            187, at most 2 a message
+idle cycles between messages        not checked            3 judged waiting, checked
+fault, buffer-full run              passes                 fails (4 errors)
+fault, saturate run                 fails (81 dropped)     fails (101 errors)
+==================================  =====================  ==========================
+
+With the check in place, ``signoff run signoff/nel.toml --only bench`` on
+the tree of commit 07b416d with these changes passes all twelve runs in 51 s,
+with 2.9 s of simulation in all and the same figures as before. The mutant
+draw (``--only mutants``) still catches 28 of 30 and 18 of 20, with the same
+survivors 13, 20, 101 and 107.
+
+Not checked: idle cycles between messages in every run other than the
+saturate run without templates, and every message while a template is in
+force, which are counted but held to no bound.
+
+Record queue bound
+------------------
+
+A probe in a copy of the bench recorded the registered occupancy of the
+record queue at every expiry decision and when each expiry record landed.
+
+========================  ====================  =====================  ==================
+Run                       decisions at 4        highest met            queue maximum
+========================  ====================  =====================  ==================
+scanner                   1                     4                      5
+buffer_full               81                    6                      8
+ring                      16                    6                      6
+ring, ``ring_ps`` 3300    23                    5                      5
+========================  ====================  =====================  ==================
+
+The other runs make no expiry at an occupancy of 4. The buffer-full run
+reaches the bound most often, and its expiry records meet 6 queued records,
+the worst case of the argument for mutant 101. The occupancy is not visible
+at the ports, so the bound is seen by the probe only. That no expiry record
+is lost is checked at the ports by the existing counter comparison, which
+holds the expiries counter (every scanner expiry) to the number of expiry
+records exported in the saturate, buffer-full, ring and reset runs.
 
 Not run: gate-level simulation, equivalence and the other sign-off checks,
 which need the routed layout.

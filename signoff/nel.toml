@@ -66,3 +66,8 @@ reason = "request and acknowledge of the four-phase ring access, and the core re
 scheme = "qualified"
 from = ["u_control.request_addr*", "u_control.u_handshake.request_wdata*", "u_control.u_handshake.request_write_reg", "u_control.read_data*"]
 reason = "held by the four-phase handshake: the core captures the request fields only after the synchronized request, and the ring node reads the data only after the synchronized acknowledge"
+
+# a drain that holds the second beat of every message for one more cycle
+[[fault]]
+patch = "tests/faults/export_idle.patch"
+fails = "bench:run/test=buffer_full"

@@ -5,6 +5,8 @@ module nel_tb;
   localparam int PASS_LATENCY = 8;
   localparam int RING_LATENCY = 2;
   localparam int CORE_RESET_CYCLES = 160;
+  localparam int IDLE_PER_MESSAGE = 2;
+  localparam int CLOSE_MARGIN = 16;
   localparam int RING_RESET_CYCLES = 8;
   localparam logic [3:0] NODE = 4'd5;
 
@@ -479,6 +481,18 @@ module nel_tb;
   int window_end = -1;
   int window_records = 0;
 
+  // idle cycles with exp_tready high
+  int message_idle = 0;
+  int message_idle_cycle = 0;
+  int message_idle_beat = 0;
+  bit message_template_free = 1'b1;
+  int idle_inside = 0;
+  int idle_inside_max = 0;
+  int idle_between = 0;
+  int idle_waiting = 0;
+  bit judge_between = 1'b0;
+  int evictions_at [32];
+
   typedef struct {
     int           cycle;
     logic [255:0] bytes;
@@ -527,6 +541,8 @@ module nel_tb;
     eviction_records = 0;
     messages_since_template = 0;
     stall_pending = 1'b0;
+    message_idle = 0;
+    message_template_free = 1'b1;
     pending_records.delete();
     events_in = 0;
     events_out = 0;
@@ -885,6 +901,52 @@ module nel_tb;
     return count != 0;
   endfunction
 
+  // the idle-cycle bound is derived without template messages and for messages of at least 4 records
+  function automatic bit idle_bound_applies();
+    if (active_tmpl_words != 0 || (commit_waiting && commit_tmpl_words != 0)) begin
+      return 1'b0;
+    end
+    return cfg_max_records >= 4 && (!commit_waiting || commit_max_records >= 4);
+  endfunction
+
+  // a closed message must wait once more eviction records have been made than the open message,
+  // the record queue and the queue input can hold beside the records already exported
+  function automatic bit closed_message_waiting(int now_cycle);
+    if (now_cycle < CLOSE_MARGIN) begin
+      return 1'b0;
+    end
+    return evictions_at[(now_cycle - CLOSE_MARGIN) % 32] - records_seen >= max_records_allowed() + 9;
+  endfunction
+
+  function automatic void note_idle(int now_cycle);
+    if (message_beat_count != 0) begin
+      idle_inside++;
+    end else begin
+      idle_between++;
+      if (!judge_between || !closed_message_waiting(now_cycle)) begin
+        return;
+      end
+      idle_waiting++;
+    end
+    if (message_idle == 0) begin
+      message_idle_cycle = now_cycle;
+      message_idle_beat = message_beat_count;
+    end
+    message_idle++;
+  endfunction
+
+  function automatic void check_message_idle(int now_cycle);
+    if (message_idle > idle_inside_max) begin
+      idle_inside_max = message_idle;
+    end
+    if (message_template_free && message_idle > IDLE_PER_MESSAGE) begin
+      fail($sformatf("export: %0d idle cycles on the message ending at cycle %0d, from cycle %0d after %0d beats",
+                     message_idle, now_cycle, message_idle_cycle, message_idle_beat));
+    end
+    message_idle = 0;
+    message_template_free = 1'b1;
+  endfunction
+
   function automatic void take_beat(int now_cycle);
     int keep_count;
     logic [291:0] expected;
@@ -929,6 +991,7 @@ module nel_tb;
     end
     message_length_seen += keep_count;
     finish_message(now_cycle);
+    check_message_idle(now_cycle);
     message_beat_count = 0;
   endfunction
 
@@ -1022,6 +1085,12 @@ module nel_tb;
           fail("export beat changed or withdrawn while exp_tready was low");
         end
       end
+      if (!idle_bound_applies()) begin
+        message_template_free = 1'b0;
+      end
+      if (exp_tready && !exp_tvalid) begin
+        note_idle(c);
+      end
       if (exp_tvalid && exp_tready) begin
         take_beat(c);
       end
@@ -1030,6 +1099,8 @@ module nel_tb;
       stall_keep = exp_tkeep;
       stall_last = exp_tlast;
     end
+
+    evictions_at[c % 32] = seen_evictions;
 
     // events taken at this edge
     if (ev_i_vld && c >= 2 && reset_history[(c - 2) % 64]) begin
@@ -1590,6 +1661,10 @@ module nel_tb;
     with_templates = $test$plusargs("templates");
     start_up(64'h0000_1000_0000_0000, 64'd4096);
 
+    // every record here comes from an eviction and none may be dropped, so the tickets tell when a
+    // closed message must wait
+    judge_between = !with_templates;
+
     // a full template after every data message pauses the packer while evictions keep coming
     if (with_templates) begin
       for (int k = 0; k < 32; k++) begin
@@ -1615,9 +1690,8 @@ module nel_tb;
     read_counter(C_HIGH_WATER, high_water);
     $display("saturate: dropped %0d, spill high-water %0d words", dropped, high_water);
 
-    // a drain that sends a beat in every cycle while committed messages wait leaves about 200
-    // words behind after 9,500 cycles at the ceiling of 46/47, so without templates the buffer
-    // must never fill
+    // a drain that loses one beat per closed message leaves about 400 words behind after 9,500
+    // cycles at the ceiling of 46/48, so without templates the buffer must never fill
     if (!with_templates && dropped != 0) begin
       fail($sformatf("saturate: %0d records dropped at one record a cycle (high-water %0d)", dropped, high_water));
     end
@@ -2292,6 +2366,9 @@ module nel_tb;
       end
     endcase
     core_cycles(10);
+    $display("export: %0d idle cycles with exp_tready high inside messages, %0d between them", idle_inside,
+             idle_between);
+    $display("export: %0d while a closed message waited, at most %0d on one message", idle_waiting, idle_inside_max);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
