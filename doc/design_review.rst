@@ -5,8 +5,9 @@ The plan was reviewed in two rounds by reviewers who had no part in it. Each
 finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
-the gate-level and layout runs R4 to R8 and are fixed in the testbench,
-the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
+the gate-level and layout runs R4 to R8, and G12 to G15 from the hand-off of
+release 1.0. All are fixed in the specifications, the testbench, the
+constraints, the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
 
@@ -311,3 +312,55 @@ and says "not run" until then.
        97.5% on M6 and M7 in run R11, but raised the gate feed pins to
        78.9 ps, and was left out
 
+   * - G12
+     - The interface specification asked for one export beat in every cycle
+       while ``exp_tready`` is high and a committed message is in the
+       buffer. At one record a cycle the close of each message takes both
+       spill RAMs twice while its commit waits, and the saturate run left
+       177 idle cycles in 8,000 (166 messages), 159 messages with one and 7
+       with two. The bench held the stream only to a no-drop margin.
+     - medium
+     - The arbitration is as designed and the RTL is unchanged. The
+       interface specification gives the rule that the RTL keeps (at most 2
+       idle cycles a message without templates), the specification the
+       ceiling of 46/48, and the bench checks the rule on every run.
+     - every bench run, and the fault of a drain that idles once more in
+       each message, which fails ``+test=buffer_full``
+     - not run
+   * - G13
+     - The specification let the scanner expire at a registered queue
+       occupancy of 6, where an expiry record could meet a full queue and
+       be lost. The RTL expires at 4 at most.
+     - medium
+     - The specification gives the RTL's bound of 4 and the argument that an
+       expiry record meets at most 6 queued records.
+     - buffer_full, which makes 81 expiry decisions at an occupancy of 4
+       (probe), and the expiry count compared with the exported expiry
+       records in saturate, buffer_full, ring and resets
+     - not run
+   * - G14
+     - No constraint set timed the scan capture cycle (``test_mode`` 1,
+       ``scan_en`` 0).
+     - medium
+     - The constraints and sign-off have a ``capture`` mode at the 100 MHz
+       test clock. The pattern generator pulses ``clk`` and ``ring_clk`` in
+       separate capture cycles, so the crossings keep their bound and no
+       hold check.
+     - sign-off ``slack``, ``clocks``, ``crossings`` and ``constrained`` in
+       ``capture`` at SS, TT and FF, and the clock report
+     - not run
+   * - G15
+     - The hand-off Liberty covered ``func`` only, and the view check
+       compared neither the clock latency arcs nor the typical model. The
+       first test-mode models left out the registers behind the clock
+       gates, 8,401 clock pins with no arrival in ``shift``, because OpenSTA
+       passes no rising edge through a clock gate whose test enable is held
+       at 1.
+     - high
+     - A model for each mode and corner, written and checked with the held
+       gates freed. The view check compares every arc of the nine models
+       with the block and fails on a register clock pin without an arrival.
+     - view check of the nine models, run R10's first ``shift`` model (351
+       failures), the check without the freed gates (8,401 clock pins), and
+       the fault of a clock latency 5 ps high
+     - not run

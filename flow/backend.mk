@@ -24,11 +24,25 @@ final: eco
 	  $(OPENROAD_SCRIPTS) flow/nel/final.tcl \
 	  -- $(OPENROAD) flow/nel/final.tcl
 
-# one session a corner and one for the shift constraints
+# one session a mode and corner, NUM_CORES of them side by side at one thread each
 views: final
 	@$(STAGE) views $(BUILD)/views/nel.lef $(BUILD)/final.sha256 \
-	  $(OPENROAD_SCRIPTS) flow/nel/views.tcl \
-	  -- sh -c 'rm -rf $(BUILD)/views && for corner in slow typical fast; do NEL_VIEW_CORNER=$$corner $(OPENROAD) -threads $(NUM_CORES) flow/nel/views.tcl || exit 1; done && NEL_VIEW_CORNER=typical NEL_VIEW_MODE=shift $(OPENROAD) -threads $(NUM_CORES) flow/nel/views.tcl'
+	  $(OPENROAD_SCRIPTS) flow/nel/views.tcl flow/nel/clock_gates.tcl \
+	  -- sh -c 'rm -rf $(BUILD)/views && mkdir -p $(BUILD)/views && \
+	  for mode in func shift capture; do for corner in slow typical fast; do echo $$mode $$corner; done; done | \
+	  xargs -P $(NUM_CORES) -n 2 sh -c "NEL_VIEW_MODE=\$$0 NEL_VIEW_CORNER=\$$1 $(OPENROAD) -threads 1 flow/nel/views.tcl \
+	  > $(BUILD)/logs/views_\$$0_\$$1.log 2>&1 && echo views: \$$0 \$$1 done || { tail -n 20 $(BUILD)/logs/views_\$$0_\$$1.log; exit 1; }"'
+
+# the view check must fail on a model with one clock latency 5 ps high
+.PHONY: views-selftest
+views-selftest: views
+	rm -rf $(SELFTEST)/views && mkdir -p $(SELFTEST) && cp -rl $(BUILD)/views $(SELFTEST)/views
+	tclsh tests/faults/views_latency.tcl $(SELFTEST)/views/nel_shift_fast.lib
+	if NEL_VIEWS_DIR=$(SELFTEST)/views NEL_VIEW_MODE=shift NEL_VIEW_CORNER=fast \
+	  $(OPENROAD) -threads $(NUM_CORES) scripts/check_views.tcl > $(SELFTEST)/check_views.log 2>&1; then \
+	  echo "check_views passed a model with a wrong clock latency"; exit 1; fi
+	grep "^FAIL nel_shift_fast: clock latency clk max rise" $(SELFTEST)/check_views.log
+	@echo "views-selftest: check_views failed on the damaged model"
 
 # sign-off, the hand-off views and the own scripts for the targets that it does not measure
 signoff: final views

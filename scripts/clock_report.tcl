@@ -1,4 +1,5 @@
 source flow/nel/settings.tcl
+source flow/nel/clock_gates.tcl
 
 set database [expr {[info exists ::env(NEL_DB)] ? $::env(NEL_DB) : "$build_dir/6_final.odb"}]
 # one corner a session, as sign-off times it; skew and insertion are targets at the slow corner
@@ -221,24 +222,9 @@ foreach mode {func shift capture} {
     estimate_parasitics -placement
   }
 
-  # OpenSTA drops the ICG's unconditional CLK to GCLK arc while ENA+SE, the condition of an
-  # arc with only a falling edge, is constant 1, so a gate whose enable the mode holds at 1
-  # (SE in shift and capture) passes no rising edge and its registers go untimed. such a gate passes
-  # the clock unchanged, so its enables are set don't-care, which cannot be undone, and the
-  # rising edge takes the unconditional arc as in func mode while the other constants stay.
   # a gate freed in shift stays freed in capture, so the count is of every gate freed so far
-  set freed {}
-  foreach gate [get_cells -quiet -filter "ref_name =~ ICG*" *] {
-    set enables [get_pins [list [get_full_name $gate]/ENA [get_full_name $gate]/SE]]
-    if {"1" in [lmap pin $enables {sta::pin_sim_logic_value $pin}]} {
-      lappend freed {*}$enables
-      dict set freed_gates [get_full_name $gate] $mode
-    }
-  }
-  if {[llength $freed]} {
-    # each freed pin would warn that its propagated constant is overridden
-    suppress_message STA 1521
-    set_logic_dc $freed
+  foreach gate [free_held_clock_gates] {
+    dict set freed_gates $gate $mode
   }
   figure freed_gates [dict size $freed_gates] gates
 

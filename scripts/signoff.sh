@@ -48,8 +48,10 @@ step vt "${openroad_run[@]}" scripts/vt_report.tcl
 step scan-shift scripts/scan_shift.py --netlist build/nel/6_final.v --work build/nel/scan_shift_final
 step four-state scripts/four_state.sh
 step four-state-netlist scripts/four_state.sh --netlist build/nel/6_final.v
-for corner in slow fast; do
-  step views-$corner env NEL_VIEW_CORNER=$corner "${openroad_run[@]}" scripts/check_views.tcl
+for mode in func shift capture; do
+  for corner in slow typical fast; do
+    step views-$mode-$corner env NEL_VIEW_MODE=$mode NEL_VIEW_CORNER=$corner "${openroad_run[@]}" scripts/check_views.tcl
+  done
 done
 
 wait $signoff_job

@@ -71,3 +71,10 @@ reason = "held by the four-phase handshake: the core captures the request fields
 [[fault]]
 patch = "tests/faults/export_idle.patch"
 fails = "bench:run/test=buffer_full"
+
+# one clock latency arc of a test-mode model 5 ps high
+[[fault]]
+name = "views_latency"
+build = "tclsh tests/faults/views_latency.tcl build/nel/views/nel_shift_fast.lib"
+command = "NEL_VIEW_MODE=shift NEL_VIEW_CORNER=fast openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl"
+says = "clock latency clk max rise"

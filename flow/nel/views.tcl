@@ -1,12 +1,11 @@
 source flow/nel/settings.tcl
+source flow/nel/clock_gates.tcl
 
-# One corner a session, because with several loaded the fast view takes the slow corner's
-# clock-to-output and hides hold at the top.
+# One corner and one mode a session, because with several corners loaded the fast view takes
+# the slow corner's clock-to-output and hides hold at the top.
 set corner $::env(NEL_VIEW_CORNER)
-set mode func
-if {[info exists ::env(NEL_VIEW_MODE)]} {
-  set mode $::env(NEL_VIEW_MODE)
-}
+set mode $::env(NEL_VIEW_MODE)
+set model nel_${mode}_$corner
 set views_dir $build_dir/views
 file mkdir $views_dir
 
@@ -58,9 +57,9 @@ file delete $view_sdc
 if {$corner eq "typical"} {
   write_sdc -no_timestamp $views_dir/nel_$mode.sdc
 }
-if {$mode ne "func"} {
-  exit
-}
+
+# the gates that the test modes hold open pass the clock, so that their registers are timed
+free_held_clock_gates
 
 # Port figures with every derate of the constraints in force, in ps. write_timing_model sets
 # the derates aside, so its numbers carry neither the on-chip variation nor the grade.
@@ -69,24 +68,24 @@ proc input_margins {} {
   foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]
     foreach edge {rise fall} {
-      foreach {check delay_type} {setup max hold min} {
-        foreach end [find_timing_paths -${edge}_from $port -path_delay $delay_type] {
-          if {[$end target_clk] eq "NULL"} {
-            continue
-          }
-          set path [$end path]
-          set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
-          set latency [$end target_clk_delay]
-          if {$check eq "setup"} {
-            set margin [expr {$delay - $latency + [$end margin]}]
-          } else {
-            set margin [expr {$latency - $delay + [$end margin]}]
-          }
-          set key [list $name [sta::get_name [$end target_clk]] $check $edge]
-          set margin [sta::time_sta_ui $margin]
-          if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
-            dict set margins $key $margin
-          }
+      foreach end [find_timing_paths -${edge}_from $port -path_delay min_max] {
+        if {[$end target_clk] eq "NULL"} {
+          continue
+        }
+        set path [$end path]
+        set delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+        set latency [$end target_clk_delay]
+        if {[$end min_max] eq "max"} {
+          set check setup
+          set margin [expr {$delay - $latency + [$end margin]}]
+        } else {
+          set check hold
+          set margin [expr {$latency - $delay + [$end margin]}]
+        }
+        set key [list $name [sta::get_name [$end target_clk]] $check $edge]
+        set margin [sta::time_sta_ui $margin]
+        if {![dict exists $margins $key] || [dict get $margins $key] < $margin} {
+          dict set margins $key $margin
         }
       }
     }
@@ -94,13 +93,14 @@ proc input_margins {} {
   return $margins
 }
 
+# one search an edge, since each endpoint is an output port
 proc output_arrivals {delay_type} {
   set arrivals {}
-  foreach port [all_outputs] {
-    foreach edge {rise fall} {
-      foreach end [find_timing_paths -${edge}_to $port -path_delay $delay_type] {
-        dict set arrivals [list [get_full_name $port] $edge] [sta::time_sta_ui [[$end path] arrival]]
-      }
+  foreach edge {rise fall} {
+    foreach end [find_timing_paths -${edge}_to [all_outputs] -path_delay $delay_type \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      set path [$end path]
+      dict set arrivals [list [get_full_name [$path pin]] $edge] [sta::time_sta_ui [$path arrival]]
     }
   }
   return $arrivals
@@ -117,8 +117,8 @@ proc interpolate {axis values x} {
 
 # The fast view carries the early clock-to-output, since the top reads hold from it, and the
 # slow and typical views the late one.
-set raw_lib $views_dir/nel_${corner}_raw.lib
-write_timing_model -library_name nel_$corner -cell_name $design $raw_lib
+set raw_lib $views_dir/${model}_raw.lib
+write_timing_model -library_name $model -cell_name $design $raw_lib
 set margins [input_margins]
 set output_type [expr {$corner eq "fast" ? "min" : "max"}]
 set graded [output_arrivals $output_type]
@@ -193,14 +193,14 @@ foreach line $lines {
   }
   lappend patched $line
 }
-set channel [open $views_dir/nel_$corner.lib w]
+set channel [open $views_dir/$model.lib w]
 puts -nonewline $channel [join $patched \n]
 close $channel
 file delete $raw_lib
-puts "views: $corner model with $checks graded checks and $tables graded delay tables"
+puts "views: $model with $checks graded checks and $tables graded delay tables"
 
-# corner-independent views, written with the slow session
-if {$corner ne "slow"} {
+# views of every mode and corner, written with the functional slow session
+if {$mode ne "func" || $corner ne "slow"} {
   exit
 }
 set block [ord::get_db_block]
