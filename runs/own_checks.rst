@@ -94,3 +94,20 @@ and are not kept.
      - the mutant that counts the whole even write queue for a pending close
      - ``saturate: 55 records dropped at one record a cycle (high-water
        512)``
+   * - idle-cycle check of the export stream (every bench run)
+     - a copy of the RTL whose drain holds the second beat of every message
+       one cycle (``tests/faults/export_idle.patch``), planted by sign-off's
+       ``faults`` check in every full run
+     - ``export: 3 idle cycles on the message ending at cycle 7408, from
+       cycle 7360 after 1 beats`` and ``BENCH FAIL`` in
+       ``+test=buffer_full``
+   * - ``scripts/check_views.tcl``, test-mode models
+     - run R10's first ``shift`` SS model, written without the freed clock
+       gates, a copy of the check without the freed clock gates, and a
+       ``shift`` FF model with the late rising latency of ``clk`` 5 ps high
+       (``tests/faults/views_latency.tcl``, planted by sign-off's ``faults``
+       check and by ``make views-selftest``)
+     - 351 failures (``the block has a timed path, the model has no arc``),
+       ``8401 register clock pins without a clock arrival``, and ``clock
+       latency clk max rise: model 232.78 ps, block 227.78 ps``, exit 1
+       each
