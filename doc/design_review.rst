@@ -326,7 +326,7 @@ and says "not run" until then.
        ceiling of 46/48, and the bench checks the rule on every run.
      - every bench run, and the fault of a drain that idles once more in
        each message, which fails ``+test=buffer_full``
-     - not run
+     - passes in runs R12 and R13 (sign-off ``bench`` and ``faults``)
    * - G13
      - The specification let the scanner expire at a registered queue
        occupancy of 6, where an expiry record could meet a full queue and
@@ -337,7 +337,8 @@ and says "not run" until then.
      - buffer_full, which makes 81 expiry decisions at an occupancy of 4
        (probe), and the expiry count compared with the exported expiry
        records in saturate, buffer_full, ring and resets
-     - not run
+     - passes in runs R12 and R13 (sign-off ``bench``); the occupancy is
+       seen by the probe only
    * - G14
      - No constraint set timed the scan capture cycle (``test_mode`` 1,
        ``scan_en`` 0).
@@ -348,7 +349,8 @@ and says "not run" until then.
        hold check.
      - sign-off ``slack``, ``clocks``, ``crossings`` and ``constrained`` in
        ``capture`` at SS, TT and FF, and the clock report
-     - not run
+     - passes in runs R12 and R13 (setup +710.7 ps at SS, hold +3.3 ps at
+       FF)
    * - G15
      - The hand-off Liberty covered ``func`` only, and the view check
        compared neither the clock latency arcs nor the typical model. The
@@ -363,4 +365,5 @@ and says "not run" until then.
      - view check of the nine models, run R10's first ``shift`` model (351
        failures), the check without the freed gates (8,401 clock pins), and
        the fault of a clock latency 5 ps high
-     - not run
+     - passes in runs R12 and R13 (view check of the nine models, sign-off
+       ``faults``)

@@ -1,9 +1,9 @@
 Closing runs
 ============
 
-This record holds the closing runs R5 to R11, the ECO trial E1 on R5's
+This record holds the closing runs R5 to R13, the ECO trial E1 on R5's
 routed database, the global-route trials G1 and G2 on R9's clock tree
-database, and release 1.0.
+database, and releases 1.0 and 1.0.1.
 
 Run R5
 ------
@@ -557,3 +557,141 @@ Both ran outside the project's folder, where the locked limits are not at
 hand, so sign-off compared no lock (``lock`` not applicable). In the working
 checkout, where they are, ``signoff run signoff/nel.toml --only lock``
 passed (2 of 2 items) at the same commit.
+
+Run R12
+-------
+
+Run R12 is ``make signoff NUM_CORES=4`` in a fresh clone with an empty build
+folder, started at 07b416d, which adds the ``capture`` mode to the
+constraints. No change before it touched a layout stage's scripts, and the
+constraints of ``func`` read as before, so the run repeated R10: the final
+netlist and DEF are bit for bit those of R10, and the ECO stopped once more
+with DRT-1231 on ``u_export.u_packer.g_write_slot[5].data[61]_reg/SI`` in
+its first attempt and closed in its second with 0 markers.
+
+======================  ============  ==========
+Stage                   R10 (s)       R12 (s)
+======================  ============  ==========
+synthesis               49            79
+placement               400           595
+clock tree              230           300
+routing                 2,646         3,910
+ECO                     1,787         2,199
+final                   121           146
+======================  ============  ==========
+
+R12 shared the machine with run R13 and the view trials, which explains the
+longer times. The make was stopped in the views stage, the clone was brought
+to 28e5d80, which carries the test-mode models and the new view check, and
+``make signoff NUM_CORES=4`` was run again. Every stage up to the final one
+was kept, since its inputs had not changed, the views stage ran in 660 s,
+and the 17 own checks passed (excerpt)::
+
+  pass clock-slow (202 s)
+  pass clock-typical (228 s)
+  pass clock-fast (180 s)
+  pass scan-shift (298 s)
+  pass views-func-slow (147 s)
+  pass views-shift-fast (137 s)
+  pass views-capture-fast (140 s)
+  FAIL  record       17 of 20 items passed, 0 s
+          fail excepted_endpoints: 512, recorded as 342 (within 0.02)
+          fail exceptions: 10, recorded as 9 (within 0.02)
+          fail timed_endpoints: 86747, recorded as 57832 (within 1.16e+03)
+  SIGNOFF FAIL nel (not signed off): 28 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Sign-off failed only ``record``: the ``capture`` mode adds its endpoints and
+exceptions to the figures of ``runs/signoff.csv``, which R10 wrote. Every
+other check passed, the two faults among them (the drain that idles once
+more in each message, and the clock latency 5 ps high in a model).
+
+``capture`` at SS, TT and FF, from sign-off's timing on R12's final
+database:
+
+=====================  ===========  ===========  ===========
+Slack (ps)             SS           TT           FF
+=====================  ===========  ===========  ===========
+setup                  +710.7       +805.8       +853.3
+hold                   +15.3        +11.4        +3.3
+=====================  ===========  ===========  ===========
+
+The worst setup path is the bound of the ring-to-core handshake
+(``u_control.request_addr[3]_reg`` to ``u_control.access_addr[3]_reg``), and
+the worst hold path at FF that of ``func``
+(``hsh_time[33]_reg`` to ``u_export.u_packer.g_write_slot[5].data[46]_reg/SI``).
+``shift`` reads the same figures. The clock report measured ``capture`` at
+every corner with the same figures as ``shift`` (skew 58.2 ps and insertion
+delay 340.1 ps at SS, no clock pin off the trees or without an arrival), so
+no repair was needed and the layout did not change.
+
+Run R13
+-------
+
+Run R13 is ``make signoff NUM_CORES=4 SIGNOFF_ARGS=--record`` in a fresh
+clone with an empty build folder at 1fcc761, which carries the ``capture``
+mode, the test-mode models and their view check, the bench's export rule
+and the two sign-off faults. It took 165 minutes beside run R12's sign-off
+and a CI run. Its final netlist and DEF are those of R10 and R12, bit for
+bit, and the ECO stopped and recovered as in both.
+
+======================  ============  ==========
+Stage                   R10 (s)       R13 (s)
+======================  ============  ==========
+synthesis               49            74
+placement               400           609
+clock tree              230           357
+routing                 2,646         4,124
+ECO                     1,787         2,249
+final                   121           142
+views                   401           650
+======================  ============  ==========
+
+The views stage now writes nine models, at one thread each, four side by
+side. The end of ``make signoff``::
+
+  pass views-capture-fast (113 s)
+  PASS  slack        54 of 54 items passed, 376 s
+  PASS  clocks       24 of 24 items passed, 770 s
+  PASS  faults       2 of 2 items passed, 238 s
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  pass signoff (SIGNOFF PASS nel: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record)
+  18 passed, 0 failed
+
+Every own check passed (17 of 17: feed points, the clock report at three
+corners, SLVT, scan shift, the four-state runs on the RTL and the final
+netlist, and the view check of nine models). The ``runs/signoff.csv`` that
+R13 wrote equals R12's, and differs from R10's only in the timed endpoints,
+exceptions and excepted endpoints that ``capture`` adds.
+
+=================================  ============  ============
+Figure                             R10           R13
+=================================  ============  ============
+setup, ``func`` at SS              +7.7 ps       +7.7 ps
+hold, ``func`` at FF               +3.3 ps       +3.3 ps
+setup, ``capture`` at SS           not timed     +710.7 ps
+hold, ``capture`` at FF            not timed     +3.3 ps
+skew at SS                         58.2 ps       58.2 ps
+insertion delay at SS              340.1 ps      340.1 ps
+register clock pins at TT          44.4 ps       44.4 ps
+power                              43.9 mW       43.9 mW
+timed endpoints                    57,832        86,747
+exceptions                         9             10
+hand-off models checked            2             9
+own checks                         11            17
+=================================  ============  ============
+
+Not run on R13: ``make views-selftest`` (sign-off's ``faults`` planted the
+same damaged model), and gate-level runs of the bench other than sign-off's
+``gatesim``.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the commit that records run R13. Its flow files are those
+of 1fcc761, at which R13 started. In R13's clone, brought to the release
+commit, ``signoff run signoff/nel.toml --release`` compared the build with
+the ``runs/signoff.csv`` that R13 had written (section Run R13 and the
+README give its result). The clone stands outside the project's folder,
+where the locked limits are not at hand, so ``lock`` is not applicable
+there. ``signoff run signoff/nel.toml --only lock`` ran in the working
+checkout.

@@ -29,6 +29,8 @@ R8   see note  4      ECO        +15.2           0               +1.4           
 R9   92abef4   4      sign-off   +15.2           0               +1.3           0         0    10,101           66,988
 R10  19f1c22   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 R11  16856be   4      sign-off   +21.3           0               +3.4           0         0    10,154           67,566
+R12  see note  4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
+R13  1fcc761   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -80,6 +82,13 @@ trunk. Both rows are sign-off's. R10 is the closing run of the block, and
 release 1.0 carries its flow. Both runs, the global-route trials G1 and G2
 and the release are described in the record Closing runs.
 
+R12 is ``make signoff`` in a fresh clone with an empty build folder, started
+at 07b416d (the ``capture`` mode) and, after the final stage, continued at
+28e5d80 (the test-mode views). Its row is sign-off's and equals R10's, whose
+layout it repeated bit for bit. R13 is ``make signoff`` in a fresh clone
+with an empty build folder at 1fcc761, and repeated R12's figures. It is the
+run of release 1.0.1.
+
 Records, by title:
 
 * First placement of the full design: P6.
@@ -91,4 +100,4 @@ Records, by title:
 * First clock tree, routing and GDS: trial T6.
 * First full passes to GDS and sign-off: R1 to R4.
 * Clock tree and hold trials: T1 to T5, and the leaf split, fixed clock cells and early registers measured in R6 to R10.
-* Closing runs: R5, the ECO trial E1, R6 to R11, the global-route trials G1 and G2, and release 1.0.
+* Closing runs: R5, the ECO trial E1, R6 to R13, the global-route trials G1 and G2, and releases 1.0 and 1.0.1.

@@ -7,13 +7,13 @@ nel,bench_seq_gaps,0
 nel,cell_area_um2,10148.5
 nel,core_area_um2,31593.1
 nel,die_area_um2,33592.3
-nel,excepted_endpoints,342
-nel,exceptions,9
+nel,excepted_endpoints,512
+nel,exceptions,10
 nel,hold_slack_ns,0.003337
 nel,max_delays_ns,1
 nel,period_ns,1
 nel,power_mw,43.9099
 nel,setup_slack_ns,0.007652
 nel,synth_cells,57893
-nel,timed_endpoints,57832
+nel,timed_endpoints,86747
 nel,wire_length_um,549223

@@ -12,25 +12,29 @@ grade. The specification and the interface specification are in `doc/`.
 
 ![Final layout of run R10: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_final.png)
 
-Final database of run R10, M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
+Final database of run R10, which R13 repeated bit for bit, M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
 
 ## Status
 
-The block is **signed off**: run R10, `make signoff NUM_CORES=4` in a fresh
-clone with an empty build folder at 19f1c22, ended in SIGNOFF PASS with every
-own check passing, once the stale pending row that its first sign-off step
-reported had been removed (4361eb0, no stage input changed). Release 1.0 is
-commit 67a2f15, which carries the flow files of 19f1c22, and
-`signoff run signoff/nel.toml --release` passed on it. The record Closing
-runs in `runs/` gives the run, its sign-off lines and the release run
-(section Release 1.0). Later commits change only records.
+The block is **signed off**: run R13, `make signoff NUM_CORES=4
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at
+1fcc761, ended in SIGNOFF PASS with every own check passing (17 of 17).
+Release 1.0.1 is the commit that records R13, with the flow files of
+1fcc761 and R13's `runs/signoff.csv`. Release 1.0.1 adds
+the `capture` mode of scan to the constraints and to sign-off, graded
+models for `func`, `shift` and `capture` at every corner with a view check
+over all of them, and the interface and queue rules that the RTL keeps,
+with the bench holding the export stream to its rule. R13 repeated the
+layout of R10 (release 1.0) bit for bit. The record Closing runs in
+`runs/` gives runs R12 and R13 and both releases. Later commits change only
+records.
 The RTL has not changed since the freeze candidate a46c798.
 
-The table gives each target of the specification with run R10's figure.
+The table gives each target of the specification with run R13's figure.
 `runs/margin.rst` (written by `make reports`) gives every margin by mode and
 corner.
 
-| Target (specification) | Limit | Measured (R10) | Margin |
+| Target (specification) | Limit | Measured (R13) | Margin |
 |---|---|---|---|
 | Event rate, sustained | 1 event a cycle, no loss | 1.0000 events a cycle, 0 lost (bench `+test=workload`) | met |
 | Sequence numbers | gapless | 0 gaps | met |
@@ -52,11 +56,13 @@ corner.
 | Static IR drop | 3% per rail | 2.17% (VSS), 43.9 mW (estimate: macros at their specified power) | 0.83 points |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met |
 | Scan | full scan, chains within one clock | 8 chains, shift simulation passes on the final netlist | met |
+| Scan capture at the 100 MHz test clock | SS, TT and FF, uncertainties as in shift | setup +710.7 ps at SS, hold +3.3 ps at FF (`capture` mode) | +3.3 ps |
+| Export stream idle cycles (interface specification) | at most 2 a message without templates | bench check passes on every run, 7 of 166 messages at 2 in `+test=saturate` | met |
 | Reset | no control output unknown after reset | four-state Icarus run passes on the RTL and on the final netlist | met |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
 
-Clock figures are from `scripts/clock_report.tcl` on R10's final database,
+Clock figures are from `scripts/clock_report.tcl` on R13's final database,
 extracted. The figures of the specification's bench targets come from the
 bench runs inside sign-off.
 
@@ -71,8 +77,9 @@ Open items and known weaknesses:
 - The insertion delay (340.1 ps) meets the specification but misses the
   flow's own aim of 330 ps.
 - The ECO's incremental route stopped on a pin of an unchanged cell
-  (DRT-1231) in R5, R8, R9 and R10 (in the router's first optimization
-  pass in R5 and R8, in its second in R9 and R10), and not in R6 or R11. The ECO then routes the lost pins'
+  (DRT-1231) in R5, R8, R9, R10, R12 and R13 (in the router's first
+  optimization pass in R5 and R8, in its second from R9 on), and not in R6
+  or R11. The ECO then routes the lost pins'
   nets again, which has closed every such round. The cause is not
   established.
 - Timing and power of paths that touch the regfile and RAM macros are
@@ -81,17 +88,20 @@ Open items and known weaknesses:
 - The four-state run starts the table's clear counter at a random row in the
   testbench. No reset of the counter can start its walk in four-state
   simulation, and the RTL is unchanged (review finding G1).
-- No constraint set times the capture cycle of scan (`test_mode` at 1,
-  `scan_en` at 0).
-- The hand-off Liberty covers `func` only, and the view check does not
-  compare its clock-latency arcs or the typical model.
-- The bench counts about one idle export cycle per message while committed
-  messages wait (177 in an 8,000-cycle window), where the interface
-  specification asks for a beat in every such cycle. The bench does not
-  check that rule strictly.
-- The specification gives an occupancy of at most 6 for `rq_room2`, the RTL
-  uses 4, and at 6 an expiry record could be lost (record Bench, coverage
-  and mutants).
+- The export stream's bound of 2 idle cycles a message is argued for
+  eviction records at one a cycle and holds no stream with templates. Idle
+  cycles between messages are held to it in the saturate run without
+  templates only, since elsewhere the ports do not show when a message is
+  committed.
+- The record queue's bound (an expiry decided at an occupancy of 4 at most)
+  is seen by a probe in a copy of the bench only. The ports show only that
+  no expiry record is lost.
+- The kit's scan flop checks `D` and `SI` without a condition on `SE`, so
+  every mode carries the setup and hold checks of both inputs, and the
+  `shift` and `capture` models are the same. The worst hold path of `func`
+  and `capture` ends at a scan input.
+- The view check does not compare the output transition tables of the
+  models.
 - Four mutants survive, three of them equivalent (record Bench, coverage and
   mutants).
 
@@ -115,9 +125,10 @@ the block off.
 | `make model-test` | the reference model's own checks |
 | `make picture` | a picture of the placed database (`runs/nel_place.png`) |
 | `make picture-final` | the routed layout picture above, from the final database |
-| `make reports RUN=R10 COMMIT=19f1c22` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
+| `make reports RUN=R13 COMMIT=1fcc761` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
 | `make cts route eco final` | clock trunk and tree, routing, the ECO on the routed database, filler and GDS |
-| `make views` | GDS, LEF, graded Liberty and SPEF per corner, netlist, and SDC for `func` and `shift` into `build/nel/views/` |
+| `make views` | GDS, LEF, SPEF per corner, netlist, graded Liberty for each of `func`, `shift` and `capture` at each corner, and their SDC, into `build/nel/views/` |
+| `make views-selftest` | the view check on a copy of the views with one clock latency 5 ps high, which it must fail |
 | `make signoff` | every stage to GDS and the views, then `signoff run` beside the feed-point, clock, SLVT, scan shift, four-state (RTL and final netlist) and view scripts; fails if any fails |
 | `make four-state` | the four-state reset run on the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
