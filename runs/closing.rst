@@ -687,11 +687,17 @@ same damaged model), and gate-level runs of the bench other than sign-off's
 Release 1.0.1
 -------------
 
-Release 1.0.1 is the commit that records run R13. Its flow files are those
-of 1fcc761, at which R13 started. In R13's clone, brought to the release
-commit, ``signoff run signoff/nel.toml --release`` compared the build with
-the ``runs/signoff.csv`` that R13 had written (section Run R13 and the
-README give its result). The clone stands outside the project's folder,
-where the locked limits are not at hand, so ``lock`` is not applicable
-there. ``signoff run signoff/nel.toml --only lock`` ran in the working
-checkout.
+Release 1.0.1 is commit 6db3304, which records run R13. Its flow files are
+those of 1fcc761, at which R13 started. In R13's clone, brought to 6db3304,
+``signoff run signoff/nel.toml --release`` compared the build with the
+``runs/signoff.csv`` that R13 had written::
+
+  PASS  faults       2 of 2 items passed
+  PASS  record       20 of 20 items passed
+  figures: ... setup_slack_ns=0.007652 hold_slack_ns=0.003337 timed_endpoints=86747 exceptions=10 ...
+  SIGNOFF PASS nel: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The clone stands outside the project's folder, where the locked limits are
+not at hand, so ``lock`` was not applicable there. In the working checkout
+at the same commit, ``signoff run signoff/nel.toml --only lock`` passed (2 of
+2 items).

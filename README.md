@@ -19,8 +19,9 @@ Final database of run R10, which R13 repeated bit for bit, M2 to M7 with M8, M9 
 The block is **signed off**: run R13, `make signoff NUM_CORES=4
 SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at
 1fcc761, ended in SIGNOFF PASS with every own check passing (17 of 17).
-Release 1.0.1 is the commit that records R13, with the flow files of
-1fcc761 and R13's `runs/signoff.csv`. Release 1.0.1 adds
+Release 1.0.1 is commit 6db3304, which records R13 and carries the flow
+files of 1fcc761 and R13's `runs/signoff.csv`, and
+`signoff run signoff/nel.toml --release` passed on it (29 passed). Release 1.0.1 adds
 the `capture` mode of scan to the constraints and to sign-off, graded
 models for `func`, `shift` and `capture` at every corner with a view check
 over all of them, and the interface and queue rules that the RTL keeps,
