@@ -103,6 +103,10 @@ Open items and known weaknesses:
   and `capture` ends at a scan input.
 - The view check does not compare the output transition tables of the
   models.
+- The `capture` mode times the crossings between `clk` and `ring_clk` with
+  their functional bound and no hold check. That holds only if the pattern
+  generator pulses the two clocks in separate capture cycles, as the
+  integration notes require (section Scan).
 - Four mutants survive, three of them equivalent (record Bench, coverage and
   mutants).
 
