@@ -60,6 +60,7 @@ four-state:
 	scripts/four_state.sh
 
 -include flow/backend.mk
+-include flow/hold.mk
 
 # layout picture for the README, from the placed database
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef

@@ -5,8 +5,8 @@ The plan was reviewed in two rounds by reviewers who had no part in it. Each
 finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
-the gate-level and layout runs R4 to R8, and G12 to G15 from the hand-off of
-release 1.0. All are fixed in the specifications, the testbench, the
+the gate-level and layout runs R4 to R8, G12 to G15 from the hand-off of
+release 1.0, and G16 from the hand-off of release 1.0.1. All are fixed in the specifications, the testbench, the
 constraints, the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
@@ -367,3 +367,19 @@ and says "not run" until then.
        the fault of a clock latency 5 ps high
      - passes in runs R12 and R13 (view check of the nine models, sign-off
        ``faults``)
+   * - G16
+     - Release 1.0.1 left hold at +3.3 ps at FF in every mode, 296 endpoints
+       under +6 ps (6 port paths, 45 macro inputs, 166 scan inputs and 79
+       data inputs). Timed flat, a chip reads hold inside a block of this kit
+       4 to 6 ps worse than the block alone (the sign-off command's notes on
+       closing, section asap7 at 20,000 cells and more), so the four copies
+       could miss hold in the chip's flat timing.
+     - medium
+     - Release 1.1: a hold ECO on the released database adds buffers only,
+       in free sites by the pins that they serve, and routes only their
+       nets. Its sign-off configuration freezes the released layout and
+       holds hold to +6 ps at every endpoint.
+     - ``make hold-count`` (every endpoint at +6 ps or more in each mode at
+       each corner), sign-off of release 1.1 with ``frozen`` and the hold
+       goal, and the clock comparison with release 1.0.1
+     - not run

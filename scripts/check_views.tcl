@@ -1,4 +1,5 @@
 source flow/nel/settings.tcl
+source scripts/one_corner.tcl
 source flow/nel/clock_gates.tcl
 
 set corner $::env(NEL_VIEW_CORNER)
@@ -23,22 +24,7 @@ proc read_text {file} {
   return $text
 }
 
-suppress_message STA 1212
-foreach tag [list {*}$vt_tags $driver_vt_tag] {
-  foreach lib [kit_libs $corner $tag] {
-    read_liberty $lib
-  }
-}
-foreach macro $macros {
-  read_liberty [macro_lib $macro]
-}
-read_lef $tech_lef
-foreach tag $vt_tags {
-  read_lef [kit_lef $tag]
-}
-foreach macro $macros {
-  read_lef [macro_lef $macro]
-}
+read_one_corner $corner
 read_db $build_dir/6_final.odb
 read_spef $views_dir/nel_$corner.spef
 

@@ -3,23 +3,9 @@ set -u
 cd "$(dirname "$0")/.." || exit 2
 
 mkdir -p build/ci
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 40 "$log"
-  fi
-}
+step_logs=build/ci
+step_tail=40
+source scripts/steps.sh
 
 # function checks run beside the flow, which takes the longest
 step model python3 model/nel_model.py --self-test
@@ -34,6 +20,8 @@ step depths tests/run_depths.sh
 step four-state scripts/four_state.sh
 step place make place NUM_CORES=4
 step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
+# release 1.1's configuration reads and includes the locked limits; its other checks need the layout
+step hold-config signoff run signoff/nel_hold.toml --only lock --out build/signoff/hold-lock
 step floorplan make check-floorplan
 step scan-shift make scan-shift
 

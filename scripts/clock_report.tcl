@@ -1,4 +1,5 @@
 source flow/nel/settings.tcl
+source scripts/one_corner.tcl
 source flow/nel/clock_gates.tcl
 
 set database [expr {[info exists ::env(NEL_DB)] ? $::env(NEL_DB) : "$build_dir/6_final.odb"}]
@@ -27,22 +28,7 @@ set insertion_limit [limit insertion_ps 350 max]
 set trunk_limit [limit trunk_pct 90 min]
 set slew_limit [limit clock_slew_ps 75 max]
 
-suppress_message STA 1212
-foreach tag [list {*}$vt_tags $driver_vt_tag] {
-  foreach lib [kit_libs $corner $tag] {
-    read_liberty $lib
-  }
-}
-foreach macro $macros {
-  read_liberty [macro_lib $macro]
-}
-read_lef $tech_lef
-foreach tag $vt_tags {
-  read_lef [kit_lef $tag]
-}
-foreach macro $macros {
-  read_lef [macro_lef $macro]
-}
+read_one_corner $corner
 read_db $database
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -30,5 +30,29 @@ while not layer.at_end():
     view.set_layer_properties(layer, props)
     layer.next()
 
+# NEL_MARKERS names a list of cells (name, master, x and y in um, as the hold ECO writes it),
+# each drawn as a red square of 1.5 um on top
+markers_file = os.environ.get("NEL_MARKERS")
+if markers_file:
+    places = []
+    with open(markers_file) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 4:
+                sys.exit(f"layout_png: unparsed line in {markers_file}: {line.strip()}")
+            places.append((float(words[2]), float(words[3])))
+    if not places:
+        sys.exit(f"layout_png: no cells in {markers_file}")
+    layout = view.cellview(0).layout()
+    marker = layout.layer(db.LayerInfo(1000, 0, "markers"))
+    for x, y in places:
+        view.cellview(0).cell.shapes(marker).insert(db.DBox(x - 0.5, y - 0.5, x + 1.0, y + 1.0))
+    props = lay.LayerPropertiesNode()
+    props.source_layer_index = marker
+    props.fill_color = props.frame_color = 0xff0000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+    print(f"layout_png: {len(places)} cells marked")
+
 view.zoom_fit()
 view.save_image(png_file, 720, 360)

@@ -222,6 +222,13 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--config", default="signoff/nel.toml")
+    # a run whose sign-off, reports and own steps lie elsewhere (release 1.1's hold ECO, whose
+    # floorplan and feed points are the released build's)
+    parser.add_argument("--signoff-dir", help="default: BUILD/signoff/nel")
+    parser.add_argument("--reports", help="default: BUILD/nel/reports")
+    parser.add_argument("--steps", help="default: BUILD/signoff/steps")
+    parser.add_argument("--floorplan-log", help="default: BUILD/nel/logs/floorplan.log")
+    parser.add_argument("--power-sources", help="default: REPORTS/nel.power.toml")
     arguments = parser.parse_args()
     try:
         report = build(arguments)
@@ -231,9 +238,11 @@ def main():
 
 
 def build(arguments):
-    signoff = os.path.join(arguments.build, "signoff", "nel")
-    reports = os.path.join(arguments.build, "nel", "reports")
-    steps = os.path.join(arguments.build, "signoff", "steps")
+    signoff = arguments.signoff_dir or os.path.join(arguments.build, "signoff", "nel")
+    reports = arguments.reports or os.path.join(arguments.build, "nel", "reports")
+    steps = arguments.steps or os.path.join(arguments.build, "signoff", "steps")
+    floorplan_log = arguments.floorplan_log or os.path.join(arguments.build, "nel", "logs", "floorplan.log")
+    power_sources = arguments.power_sources or os.path.join(reports, "nel.power.toml")
     limits = read_config(arguments.config)
     data = json.loads(read_text(os.path.join(signoff, "report.json"), "sign-off report"))
     figures = data.get("figures", {})
@@ -418,7 +427,7 @@ def build(arguments):
     # power
     report.group("Power", "The macros draw their specified power (1.5 mW a table macro, 3 mW a buffer macro), "
                           "so the drop is an estimate.")
-    text = read_text(os.path.join(reports, "nel.power.toml"), "feed points")
+    text = read_text(power_sources, "feed points")
     feeds = {rail: len(re.findall(r'\["M9"', line)) for rail, line in re.findall(r"^sources\.(\w+) = (.*)$", text, re.M)}
     for rail in ("VDD", "VSS"):
         need(feeds.get(rail), f"feed points of {rail}", "none in nel.power.toml")
@@ -436,7 +445,7 @@ def build(arguments):
     need("max" in die_goal, "die_area_um2", "the goal has no max")
     report.add("die area", f"{die_goal['max']:,} um2", f"{die:,.1f} um2", die_goal["max"] - die, die_goal["max"],
                f"{figure('die_width_um'):.3f} x {figure('die_height_um'):.3f} um", "um2")
-    text = read_text(os.path.join(arguments.build, "nel", "logs", "floorplan.log"), "starting utilization")
+    text = read_text(floorplan_log, "starting utilization")
     match = re.search(r"^floorplan: starting utilization ([\d.]+)% \(target ([\d.]+)%\)$", text, re.M)
     need(match, "starting utilization", "no starting utilization line in floorplan.log")
     value, limit = float(match.group(1)), float(match.group(2))

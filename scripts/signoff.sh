@@ -5,23 +5,9 @@ cd "$(dirname "$0")/.." || exit 2
 logs=build/signoff/steps
 mkdir -p "$logs"
 openroad_run=(openroad -no_init -no_splash -exit -threads "${NUM_CORES:-4}")
-passed=0
-failed=0
-
-step() {
-  local name=$1
-  shift
-  local log=$logs/$name.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 20 "$log"
-  fi
-}
+step_logs=$logs
+step_tail=20
+source scripts/steps.sh
 
 # the feed points in the sign-off configuration must be those of this floorplan
 power_sources() {
@@ -34,11 +20,7 @@ power_sources() {
 python3 scripts/macro_libs.py || exit 1
 
 # the sign-off command runs beside the own scripts, which take much less time
-(
-  signoff run signoff/nel.toml --out build/signoff/nel ${SIGNOFF_ARGS:-} > "$logs/signoff.log" 2>&1
-  echo $? > "$logs/signoff.rc"
-) &
-signoff_job=$!
+signoff_begin signoff/nel.toml build/signoff/nel
 
 step power-sources power_sources
 for corner in slow typical fast; do
@@ -54,15 +36,7 @@ for mode in func shift capture; do
   done
 done
 
-wait $signoff_job
-tail -n 40 "$logs/signoff.log"
-if [ "$(cat "$logs/signoff.rc")" = 0 ]; then
-  passed=$((passed + 1))
-  echo "pass signoff ($(tail -n 1 "$logs/signoff.log"))"
-else
-  failed=$((failed + 1))
-  echo "FAIL signoff"
-fi
+signoff_end
 
 echo "$passed passed, $failed failed"
 [ "$failed" = 0 ]
