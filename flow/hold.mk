@@ -65,3 +65,12 @@ hold-picture: hold-eco
 	  NEL_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 LVT SLVT" \
 	  $${PYTHON_EXE:-python3} scripts/layout_png.py $(HOLD_BUILD)/6_final.def runs/nel_hold.png \
 	  $(PICTURE_LEFS) > $(HOLD_BUILD)/logs/hold_picture.log 2>&1
+
+# the margin table of a finished release 1.1 run into runs/margin.rst; the floorplan and the
+# feed points are the released build's
+.PHONY: hold-reports
+hold-reports:
+	@test -n "$(RUN)" && test -n "$(COMMIT)" || { echo "hold-reports: give RUN and COMMIT"; exit 1; }
+	python3 scripts/margin_report.py runs/margin.rst --run $(RUN) --commit $(COMMIT) --config signoff/nel_hold.toml \
+	  --signoff-dir build/signoff/nel_hold --reports $(HOLD_BUILD)/reports --steps build/signoff/steps_hold \
+	  --floorplan-log $(BUILD)/logs/floorplan.log --power-sources $(BUILD)/reports/nel.power.toml

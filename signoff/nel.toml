@@ -77,4 +77,6 @@ fails = "bench:run/test=buffer_full"
 name = "views_latency"
 build = "tclsh tests/faults/views_latency.tcl build/nel/views/nel_shift_fast.lib"
 command = "NEL_VIEW_MODE=shift NEL_VIEW_CORNER=fast openroad -no_init -no_splash -exit -threads 4 scripts/check_views.tcl"
+# the database and extraction that the view check reads, which a copy of a project over 3 GB lacks
+needs = ["build/nel/6_final.odb", "build/nel/views/nel_fast.spef"]
 says = "clock latency clk max rise"
