@@ -74,3 +74,13 @@ hold-reports:
 	python3 scripts/margin_report.py runs/margin.rst --run $(RUN) --commit $(COMMIT) --config signoff/nel_hold.toml \
 	  --signoff-dir build/signoff/nel_hold --reports $(HOLD_BUILD)/reports --steps build/signoff/steps_hold \
 	  --floorplan-log $(BUILD)/logs/floorplan.log --power-sources $(BUILD)/reports/nel.power.toml
+
+# the worst hold paths at FF in func before and after the ECO, for the run record's excerpts
+.PHONY: hold-paths
+hold-paths: hold-eco
+	$(HOLD_RUN) NEL_DB=build/nel/released.odb NEL_SPEF=build/nel/released.spef NEL_HOLD_MODE=func \
+	  NEL_HOLD_CORNER=fast NEL_HOLD_PATHS=build/nel/reports/hold_paths_released.txt \
+	  $(OPENROAD) scripts/hold_paths.tcl > $(HOLD_BUILD)/logs/hold_paths_released.log 2>&1
+	$(HOLD_RUN) NEL_DB=build/nel/6_final.odb NEL_SPEF=build/nel/6_final.spef NEL_HOLD_MODE=func \
+	  NEL_HOLD_CORNER=fast NEL_HOLD_PATHS=build/nel/reports/hold_paths_eco.txt \
+	  $(OPENROAD) scripts/hold_paths.tcl > $(HOLD_BUILD)/logs/hold_paths_eco.log 2>&1
