@@ -20,8 +20,9 @@ step depths tests/run_depths.sh
 step four-state scripts/four_state.sh
 step place make place NUM_CORES=4
 step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
-# release 1.1's configuration reads and includes the locked limits; its other checks need the layout
-step hold-config signoff run signoff/nel_hold.toml --only lock --out build/signoff/hold-lock
+# release 1.1's configuration and the limits that it includes read without error; its checks
+# need the layout, and its lock check the locked files, which a clone does not have
+step hold-config signoff validate signoff/nel_hold.toml
 step floorplan make check-floorplan
 step scan-shift make scan-shift
 
