@@ -382,4 +382,6 @@ and says "not run" until then.
      - ``make hold-count`` (every endpoint at +6 ps or more in each mode at
        each corner), sign-off of release 1.1 with ``frozen`` and the hold
        goal, and the clock comparison with release 1.0.1
-     - not run
+     - passes in run R15 (hold +6.53 ps at FF in every mode, no endpoint
+       under +6 ps; 878 cells added, none removed, resized or moved; clock
+       figures within 0.2 ps)

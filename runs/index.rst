@@ -31,6 +31,8 @@ R10  19f1c22   4      sign-off   +7.7            0               +3.3           
 R11  16856be   4      sign-off   +21.3           0               +3.4           0         0    10,154           67,566
 R12  see note  4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 R13  1fcc761   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
+R14  b224d9a   4      sign-off   +15.7           0               +2.3           0         0    10,148           67,500
+R15  see note  4      sign-off   +7.8            0               +6.5           0         0    10,212           68,387
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -89,6 +91,13 @@ layout it repeated bit for bit. R13 is ``make signoff`` in a fresh clone
 with an empty build folder at 1fcc761, and repeated R12's figures. It is the
 run of release 1.0.1.
 
+R14 is ``make signoff`` in a fresh clone with an empty build folder at
+b224d9a; its clock-tree stage mirrored one cell more than R13's, so its
+layout differs from R13's from there on. R15 is the hold ECO of release 1.1
+on R13's final database, in R13's clone brought to fa700f6 (the ECO) and
+0121b21 (its sign-off): ``make hold-signoff hold-picture``. Its cell count
+adds the 878 hold buffers. Both are in the record Release 1.1: hold ECO.
+
 Records, by title:
 
 * First placement of the full design: P6.
@@ -101,3 +110,4 @@ Records, by title:
 * First full passes to GDS and sign-off: R1 to R4.
 * Clock tree and hold trials: T1 to T5, and the leaf split, fixed clock cells and early registers measured in R6 to R10.
 * Closing runs: R5, the ECO trial E1, R6 to R13, the global-route trials G1 and G2, and releases 1.0 and 1.0.1.
+* Release 1.1: hold ECO: the endpoints under +6 ps of release 1.0.1, the ECO of run R15 and its sign-off, run R14, and trial H1.

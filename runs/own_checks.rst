@@ -111,3 +111,21 @@ and are not kept.
        ``8401 register clock pins without a clock arrival``, and ``clock
        latency clk max rise: model 232.78 ps, block 227.78 ps``, exit 1
        each
+   * - ``make hold-count`` (``scripts/hold_counts.sh`` with ``--require``
+       and ``scripts/hold_table.py``)
+     - the database of release 1.0.1 (run R13's build), with 296 endpoints
+       under +6 ps at FF in each mode; and a list with an empty line left
+       by the first version of ``scripts/hold_count.tcl``
+     - ``FAIL: hold under 6 ps at 888 endpoints``, exit 1; and
+       ``unparsed line``, exit 1
+   * - ``scripts/clock_compare.py``
+     - a copy of run R13's SS clock report with the skew over the registers
+       1.2 ps higher, against R13's own reports
+     - three lines such as ``FAIL slow: func slow register_skew 58.2 ->
+       59.4 ps, allowed 1``, exit 1
+   * - the filler check of ``flow/nel/hold_eco.tcl`` (its step 5, run as
+       written by a harness on the lists of the ECO trial on R13's build)
+     - the ECO's filler list with one released filler that no buffer covers
+       moved by one site
+     - ``hold_eco: 1 released fillers changed that no new cell covers``,
+       error

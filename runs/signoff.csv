@@ -17,3 +17,21 @@ nel,setup_slack_ns,0.007652
 nel,synth_cells,57893
 nel,timed_endpoints,86747
 nel,wire_length_um,549223
+nel_hold,bench_events_per_cycle,1
+nel_hold,bench_latency_spread,0
+nel_hold,bench_lost_events,0
+nel_hold,bench_records_per_cycle,0.9571
+nel_hold,bench_seq_gaps,0
+nel_hold,cell_area_um2,10212.5
+nel_hold,core_area_um2,31593.1
+nel_hold,die_area_um2,33592.3
+nel_hold,excepted_endpoints,512
+nel_hold,exceptions,10
+nel_hold,hold_slack_ns,0.006526
+nel_hold,max_delays_ns,1
+nel_hold,period_ns,1
+nel_hold,power_mw,43.9512
+nel_hold,setup_slack_ns,0.007798
+nel_hold,synth_cells,57893
+nel_hold,timed_endpoints,86747
+nel_hold,wire_length_um,550037

@@ -14,75 +14,120 @@ grade. The specification and the interface specification are in `doc/`.
 
 Final database of run R10, which R13 repeated bit for bit, M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
 
+![Release 1.1: the 878 hold buffers of the ECO as red squares over the cells and macros](runs/nel_hold.png)
+
+The 878 hold buffers of release 1.1 (run R15) in red over the cell rows (green) and the ten macros (hatched), drawn by `make hold-picture`.
+
 ## Status
 
-The block is **signed off**: run R13, `make signoff NUM_CORES=4
-SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder at
-1fcc761, ended in SIGNOFF PASS with every own check passing (17 of 17).
-Release 1.0.1 is commit 6db3304, which records R13 and carries the flow
-files of 1fcc761 and R13's `runs/signoff.csv`, and
-`signoff run signoff/nel.toml --release` passed on it (29 passed). Release 1.0.1 adds
-the `capture` mode of scan to the constraints and to sign-off, graded
-models for `func`, `shift` and `capture` at every corner with a view check
-over all of them, and the interface and queue rules that the RTL keeps,
-with the bench holding the export stream to its rule. R13 repeated the
-layout of R10 (release 1.0) bit for bit. The record Closing runs in
-`runs/` gives runs R12 and R13 and both releases. Later commits change only
-records.
-The RTL has not changed since the freeze candidate a46c798.
+The hand-off is **release 1.1**: the database of release 1.0.1 with a hold
+ECO that leaves at least +6 ps of hold at every endpoint, in every mode at
+every corner, for the chip's flat timing of the block (record Release 1.1:
+hold ECO, in `runs/`). `make hold-eco` adds 878 hold buffers in free sites
+by the pins that they serve and routes only their nets; no released cell
+moves, changes or goes, and the clock tree is untouched. Run R15 built it
+on run R13's final database of release 1.0.1: R13's clone, brought to
+commit fa700f6 (the ECO) and, while the ECO routed, to 0121b21 (sign-off's
+view-check fault names the files that it reads), ran `make hold-signoff
+hold-picture NUM_CORES=4 SIGNOFF_ARGS=--record`. The figures below are
+R15's. Sign-off of release 1.1 (`signoff/nel_hold.toml`,
+with `frozen` against the released database and the goal of 6 ps on hold)
+ended in SIGNOFF PASS (29 passed; `frozen`: 878 cells added, none removed,
+resized or moved), every own check passed (17 of 17), and `make
+hold-count` found no endpoint under +6 ps. In R15's clone at 0121b21, `signoff run
+signoff/nel_hold.toml --release` then passed (30 passed, `record` 20 of 20
+against the rows that R15 wrote). Release 1.1 is the commit that records
+R15; its flow files are those of fa700f6 and its sign-off files those of
+0121b21.
 
-The table gives each target of the specification with run R13's figure.
-`runs/margin.rst` (written by `make reports`) gives every margin by mode and
-corner.
+Release 1.0.1 (commit 6db3304, run R13) stays signed off with
+`signoff/nel.toml`, and `runs/signoff.csv` keeps a record for each of the
+two configurations. A fresh clone with an empty build folder (run R14, at
+b224d9a) did not repeat R13's layout: the mirroring step at the end of the
+clock-tree stage mirrored 18,466 cells where R10, R12 and R13 mirrored
+18,465, and routing and the ECO differ from there on. R14's layout passed
+sign-off with `signoff/nel.toml` as well (SIGNOFF PASS, 18 of 18 checks,
+setup +15.7 ps, hold +2.3 ps), but it is not the released one, so one clean
+build did not give release 1.0.1 unchanged this time; that stays open
+(below). The RTL has not changed since the freeze candidate a46c798.
 
-| Target (specification) | Limit | Measured (R13) | Margin |
+The table gives each target of the specification with run R15's figure
+(release 1.1). `runs/margin.rst` (written by `make hold-reports`) gives every
+margin of run R15 by mode and corner.
+
+| Target (specification) | Limit | Measured (R15) | Margin |
 |---|---|---|---|
 | Event rate, sustained | 1 event a cycle, no loss | 1.0000 events a cycle, 0 lost (bench `+test=workload`) | met |
 | Sequence numbers | gapless | 0 gaps | met |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | met |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 (bench `+test=saturate`) | +0.0071 |
-| Size | about 50,000 placed instances | 67,509 placed cells | 35% over |
+| Size | about 50,000 placed instances | 68,387 placed cells (878 of them hold buffers) | 37% over |
 | Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.99% | met |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +7.7 ps, sign-off on the final database | +7.7 ps |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +7.8 ps, sign-off on the final database | +7.8 ps |
 | Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +3.3 ps at FF, sign-off | +3.3 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty | +6.5 ps at FF in every mode, sign-off; no endpoint under +6 ps (`make hold-count`) | +6.5 ps |
 | Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 14.2 ps | met |
-| SLVT share | at most 35% of cells | 9.0% | 26 points |
+| SLVT share | at most 35% of cells | 8.9% | 26 points |
 | Maximum transition, data | 150 ps | 0 pins over (worst 132.9 ps at SS) | 17.1 ps |
 | Clock slew at every tree pin | 75 ps | 64.7 ps at SS | 10.3 ps |
 | Clock slew at register clock pins (sign-off) | 60 ps at TT | 44.4 ps, 0 of 13,354 pins over | 15.6 ps |
-| Core skew | 80 ps | 58.2 ps at SS | 21.8 ps |
-| Insertion delay | 350 ps | 340.1 ps at SS | 9.9 ps |
+| Core skew | 80 ps | 58.4 ps at SS | 21.6 ps |
+| Insertion delay | 350 ps | 340.3 ps at SS | 9.7 ps |
 | Clock trunk on M6 and M7 | at least 90% | 91.6% | 1.6 points |
-| Static IR drop | 3% per rail | 2.17% (VSS), 43.9 mW (estimate: macros at their specified power) | 0.83 points |
+| Static IR drop | 3% per rail | 2.17% (VSS), 44.0 mW (estimate: macros at their specified power) | 0.83 points |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met |
 | Scan | full scan, chains within one clock | 8 chains, shift simulation passes on the final netlist | met |
-| Scan capture at the 100 MHz test clock | SS, TT and FF, uncertainties as in shift | setup +710.7 ps at SS, hold +3.3 ps at FF (`capture` mode) | +3.3 ps |
+| Scan capture at the 100 MHz test clock | SS, TT and FF, uncertainties as in shift | setup +711.3 ps at SS, hold +6.5 ps at FF (`capture` mode) | +6.5 ps |
 | Export stream idle cycles (interface specification) | at most 2 a message without templates | bench check passes on every run, 7 of 166 messages at 2 in `+test=saturate` | met |
 | Reset | no control output unknown after reset | four-state Icarus run passes on the RTL and on the final netlist | met |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.3% branches | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/nel_hold.toml`) | met |
 
-Clock figures are from `scripts/clock_report.tcl` on R13's final database,
-extracted. The figures of the specification's bench targets come from the
+Clock figures are from `scripts/clock_report.tcl` on R15's final database,
+extracted; they are within 0.2 ps of R13's (`scripts/clock_compare.py`). The figures of the specification's bench targets come from the
 bench runs inside sign-off.
 
 Open items and known weaknesses:
 
-- The timing margins are thin: setup +7.7 ps at SS on the packer's write
-  gate enables and the export stream's ready, hold +3.3 ps at FF, and the
-  trunk at 91.6% on M6 and M7 against 90%. The global router moves a clock
+- A fresh clone did not repeat release 1.0.1 (run R14, at b224d9a): the
+  mirroring step at the end of the clock-tree stage (`optimize_mirroring`)
+  mirrored one cell more than in R10, R12 and R13, with the same inputs and
+  tools, and the layout differs from there on (ECO input setup +4.4 ps
+  against R13's +8.0 ps). The flow is not repeatable bit for bit, so a clean
+  build gives a layout of release 1.0.1 that passes the same stages but is
+  not the released one, and the hold ECO of release 1.1 is built on R13's
+  database, not on a clean build's. The cause inside the mirroring step is
+  not established.
+- Setup is still thin: +7.8 ps at SS on the packer's write gate enables and
+  the export stream's ready. Hold is +6.5 ps at FF, and the trunk at 91.6%
+  on M6 and M7 against 90%. The global router moves a clock
   edge below M6 wherever M6 and M7 have no room when it assigns layers. A
   non-default rule of double spacing on the trunk kept 97.5% there (run R11)
   but raised the gate feed pins to 78.9 ps, so it is not in the flow.
-- The insertion delay (340.1 ps) meets the specification but misses the
+- The hold ECO routed 1,752 touched nets and the 2 nets of pins that the
+  router lost, but sign-off's `frozen` counts 1,881 nets with changed
+  wires: the detailed router also changed 127 nets that the ECO did not
+  touch while it repaired its markers.
+  One buffer landed 17.9 um from where the repair placed it (0.7 um on
+  average). Sign-off's `frozen` leaves fill cells out, so the 2,616
+  released fillers under the new buffers are held by the ECO's own filler
+  check only.
+- The hold ECO's own checks that no released cell moved, changed or went,
+  and its stop after six routing attempts, have not been seen to fail on a
+  bad input.
+- Sign-off times `shift` and `capture` without the registers behind the 288
+  clock gates that those modes hold open; the hold count
+  (`scripts/hold_count.tcl`) frees those gates and times them, and found
+  them at +6.5 ps or more in R15.
+- The insertion delay (340.3 ps in R15, 340.1 ps in R13) meets the specification but misses the
   flow's own aim of 330 ps.
 - The ECO's incremental route stopped on a pin of an unchanged cell
-  (DRT-1231) in R5, R8, R9, R10, R12 and R13 (in the router's first
+  (DRT-1231) in R5, R8, R9, R10, R12, R13 and R14 (in the router's first
   optimization pass in R5 and R8, in its second from R9 on), and not in R6
-  or R11. The ECO then routes the lost pins'
-  nets again, which has closed every such round. The cause is not
-  established.
+  or R11; the hold ECO stopped twice in R15, on pins of unchanged cells. The
+  ECO then routes the lost pins' nets again, which has closed every such
+  round except R14's, where the ECO's third attempt routed every signal
+  net again. The cause is not established.
 - Timing and power of paths that touch the regfile and RAM macros are
   estimates, because the kit's views of them are typical only and carry no
   real power.
@@ -115,14 +160,15 @@ Open items and known weaknesses:
 The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
 module, Python 3, GNU make, and the ASAP7 kit and flow platform at `$PDK_ROOT`
-and `$FLOW_HOME`. Only SIGNOFF PASS from `signoff run signoff/nel.toml` signs
-the block off.
+and `$FLOW_HOME`. Only SIGNOFF PASS signs the block off: from `signoff run
+signoff/nel_hold.toml` for release 1.1, and from `signoff run
+signoff/nel.toml` for release 1.0.1.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-test, depth runs, four-state run, bench, coverage and mutants through `signoff`, flow through placement, early sign-off, floorplan and scan checks |
+| `make ci` | the test command: model self-test, depth runs, four-state run, bench, coverage and mutants through `signoff`, flow through placement, early sign-off, floorplan and scan checks, and a read of release 1.1's configuration |
 | `make place` | synthesis, floorplan, power grid and placement into `build/nel/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift` | shifts a pattern through every scan chain of the placed netlist |
@@ -135,6 +181,14 @@ the block off.
 | `make views` | GDS, LEF, SPEF per corner, netlist, graded Liberty for each of `func`, `shift` and `capture` at each corner, and their SDC, into `build/nel/views/` |
 | `make views-selftest` | the view check on a copy of the views with one clock latency 5 ps high, which it must fail |
 | `make signoff` | every stage to GDS and the views, then `signoff run` beside the feed-point, clock, SLVT, scan shift, four-state (RTL and final netlist) and view scripts; fails if any fails |
+| `make hold-count-released` | endpoints under +6 ps of hold on the released database, by mode, corner and kind |
+| `make hold-eco` | release 1.1: hold buffers on the released database, their routes, the fill and the final stage, in the project root `build/hold` |
+| `make hold-count` | the hold count on the ECO database; fails if any endpoint is under +6 ps |
+| `make hold-views` | the hand-off views of release 1.1 into `build/hold/build/nel/views/` |
+| `make hold-signoff` | `signoff run signoff/nel_hold.toml` beside the clock report and its comparison with release 1.0.1, SLVT, scan shift, four-state and view scripts on the ECO build; fails if any fails |
+| `make hold-picture` | where the hold buffers landed (`runs/nel_hold.png`) |
+| `make hold-paths` | the worst hold paths at FF in `func` before and after the ECO, under `build/hold/build/nel/reports/` |
+| `make hold-reports RUN=R15 COMMIT=...` | the margin table of a release 1.1 run into `runs/margin.rst` |
 | `make four-state` | the four-state reset run on the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
@@ -149,7 +203,7 @@ holds every result and is never committed.
 | `tb/` | the self-checking testbench and the project's macro models |
 | `model/` | the reference model and the case generator |
 | `tests/` | generated cases and the depth runs |
-| `flow/` | constraints, grade script, synthesis and layout scripts |
-| `signoff/` | the sign-off configuration and the locked limits |
+| `flow/` | constraints, grade script, synthesis and layout scripts, and the hold ECO of release 1.1 (`flow/hold.mk`) |
+| `signoff/` | the sign-off configurations of releases 1.0.1 (`nel.toml`) and 1.1 (`nel_hold.toml`) and the locked limits |
 | `doc/` | specification, interface and design review |
 | `runs/` | the run table and run records |
