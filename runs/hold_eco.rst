@@ -313,6 +313,14 @@ not at hand, so ``lock`` was not applicable there. In the working checkout,
 ``signoff run signoff/nel_hold.toml --only lock`` passed (1 of 1 item), and
 ``signoff/nel.toml``'s passed too (2 of 2).
 
+Release 1.1 is commit e1f7ef9, which records R15. In R15's clone brought to
+e1f7ef9, both configurations passed ``--release`` once more::
+
+  SIGNOFF PASS nel_hold: 30 passed; not applicable: lock, antenna, rebuilt, levels
+  SIGNOFF PASS nel: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+each with ``record`` 20 of 20.
+
 ``runs/signoff.csv`` keeps one record for each configuration name: the rows
 ``nel`` that R13 wrote for release 1.0.1 stay as they were, and R15 added the
 rows ``nel_hold``. Each configuration's ``record`` check reads its own rows.
@@ -356,9 +364,9 @@ database other than the released one. On R14's release 1.0.1 the count found
 166 scan inputs and 88 data inputs; worst +2.32 ps), and none at SS or TT.
 The ECO's router stopped with DRT-1231 on
 ``u_control.u_regs.template[2].active[0]_reg/D`` and on
-``ev_o_ticket[26]_reg/SI``, both cells that the ECO did not change, and was
-in its third attempt when this record was written; its outcome is not part
-of this record.
+``ev_o_ticket[26]_reg/SI``, both cells that the ECO did not change, and its third
+attempt was stopped unfinished, to leave the machine to the release checks
+below. Whether the ECO closes on R14's database is not known.
 
 So one clean build did not give release 1.0.1 unchanged. R15 was therefore
 built on R13's database, the one released, rather than on R14's.

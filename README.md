@@ -36,9 +36,12 @@ ended in SIGNOFF PASS (29 passed; `frozen`: 878 cells added, none removed,
 resized or moved), every own check passed (17 of 17), and `make
 hold-count` found no endpoint under +6 ps. In R15's clone at 0121b21, `signoff run
 signoff/nel_hold.toml --release` then passed (30 passed, `record` 20 of 20
-against the rows that R15 wrote). Release 1.1 is the commit that records
-R15; its flow files are those of fa700f6 and its sign-off files those of
-0121b21.
+against the rows that R15 wrote). Release 1.1 is commit e1f7ef9, which
+records R15; its flow files are those of fa700f6 and its sign-off files
+those of 0121b21. In R15's clone brought to e1f7ef9, `--release` passed
+again for both configurations: `signoff/nel_hold.toml` (30 passed) and
+`signoff/nel.toml` on R13's build (29 passed, `record` 20 of 20 each). Later
+commits change only records.
 
 Release 1.0.1 (commit 6db3304, run R13) stays signed off with
 `signoff/nel.toml`, and `runs/signoff.csv` keeps a record for each of the
