@@ -36,8 +36,8 @@ floorplan: grade synth
 
 place: floorplan
 	@$(STAGE) place $(BUILD)/3_place.odb $(BUILD)/floorplan.sha256 $(BUILD)/grade/flow.tcl \
-	  $(OPENROAD_SCRIPTS) flow/nel/place.tcl flow/nel/pins.tcl flow/nel/scan.tcl \
-	  -- $(OPENROAD) flow/nel/place.tcl
+	  $(OPENROAD_SCRIPTS) flow/nel/place.tcl flow/nel/place_mirror.tcl flow/nel/pins.tcl flow/nel/scan.tcl \
+	  -- sh -c '$(OPENROAD) flow/nel/place.tcl && $(OPENROAD) flow/nel/place_mirror.tcl'
 
 check-floorplan: place
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -61,6 +61,8 @@ four-state:
 
 -include flow/backend.mk
 -include flow/hold.mk
+-include flow/hold_selftest.mk
+-include flow/manifest.mk
 
 # layout picture for the README, from the placed database
 LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef

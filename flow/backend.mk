@@ -4,8 +4,8 @@ SELFTEST := $(BUILD)/selftest
 
 cts: place
 	@$(STAGE) cts $(BUILD)/4_cts.odb $(BUILD)/place.sha256 $(BUILD)/grade/flow.tcl \
-	  $(OPENROAD_SCRIPTS) flow/nel/cts.tcl flow/nel/scan.tcl \
-	  -- $(OPENROAD) flow/nel/cts.tcl
+	  $(OPENROAD_SCRIPTS) flow/nel/cts.tcl flow/nel/cts_mirror.tcl flow/nel/scan.tcl \
+	  -- sh -c '$(OPENROAD) flow/nel/cts.tcl && $(OPENROAD) flow/nel/cts_mirror.tcl'
 
 route: cts
 	@$(STAGE) route $(BUILD)/5_route.odb $(BUILD)/cts.sha256 \

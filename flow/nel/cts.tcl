@@ -728,22 +728,10 @@ repair_design_all
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
   -max_buffer_percent $max_repair_buffer_percent
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-check_supplies
 
-# figures
-estimate_parasitics -placement
-set report $build_dir/reports/cts.txt
-report_design_area
-report_tns > $report
-report_wns >> $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report
-report_checks -path_delay max -corner slow >> $report
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report
-report_checks -path_delay min -corner fast >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_place_figures $build_dir/reports/cts_figures.txt
-
-write_db $build_dir/4_cts.odb
+# The mirroring step runs in a session of its own (cts_mirror.tcl) on this database read back.
+# It settles ties between nets of equal wire length in the order of the nets' addresses in
+# memory. In this session that order follows everything the steps above allocated, and from one
+# placement it mirrored 18,465 cells in some builds and 18,466 in others. In a session that only
+# reads the database, the order follows the database alone.
+write_db $build_dir/4_cts_unmirrored.odb

@@ -23,28 +23,6 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_slack_margin -repair_tns 100 \
   -max_buffer_percent $max_repair_buffer_percent
 detailed_placement
-optimize_mirroring
-check_placement -verbose
 
-# checks that stop the flow
-global_connect
-check_supplies
-foreach net [list $supply_net $ground_net] {
-  check_power_grid -net $net
-}
-check_macros
-check_constrained $build_dir/reports/place_check_setup.txt
-
-# figures
-estimate_parasitics -placement
-set report $build_dir/reports/place.txt
-report_design_area > $report
-report_tns >> $report
-report_wns >> $report
-report_checks -path_delay max -corner slow -group_path_count 5 -format end >> $report
-report_checks -path_delay max -corner slow >> $report
-report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_place_figures $build_dir/reports/place_figures.txt
-
-write_db $build_dir/3_place.odb
+# the mirroring step in a session of its own, as in the clock-tree stage (cts.tcl says why)
+write_db $build_dir/3_place_unmirrored.odb
