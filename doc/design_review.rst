@@ -6,7 +6,8 @@ finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
 the gate-level and layout runs R4 to R8, G12 to G15 from the hand-off of
-release 1.0, and G16 from the hand-off of release 1.0.1. All are fixed in the specifications, the testbench, the
+release 1.0, G16 from the hand-off of release 1.0.1, and G17 and G18 from
+the hand-off of release 1.1. All are fixed in the specifications, the testbench, the
 constraints, the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
@@ -385,3 +386,31 @@ and says "not run" until then.
      - passes in run R15 (hold +6.53 ps at FF in every mode, no endpoint
        under +6 ps; 878 cells added, none removed, resized or moved; clock
        figures within 0.2 ps)
+   * - G17
+     - A fresh clone did not repeat release 1.0.1 (run R14): the mirroring
+       step of the clock-tree stage mirrored 18,466 cells where the released
+       run mirrored 18,465, from the same placement, because it takes nets
+       of equal length in the order of their addresses in memory. A hand-off
+       that a clean build does not give again cannot be rebuilt by the chip
+       team.
+     - high
+     - The place and clock-tree stages run the mirroring step in a second
+       session on the stage's database read back from its file. Manifests
+       of SHA-256 sums of every stage's database and hand-off file for
+       releases 1.0.1 and 1.1, and ``make manifest-check``.
+     - two fresh clones built side by side, each compared with the
+       manifests written from the released runs R13 and R15
+     - passes in runs R16 and R17 (every stage equal to the manifests
+       of releases 1.0.1 and 1.1; SIGNOFF PASS with ``--release`` for both
+       configurations)
+   * - G18
+     - The hold ECO had closed only on the layout that it was written on
+       (run R13's), and its checks that no released cell moves and that it
+       stops after six routing attempts had never failed.
+     - medium
+     - None to the ECO: it was run on a second layout, and the two checks
+       were made to fail on bad inputs.
+     - ``make hold-count`` on run R14's layout, and ``make hold-selftest``
+     - passes (R14's layout: 882 buffers, hold +6.87 ps at FF, no endpoint
+       under +6 ps, ``frozen`` passes; both checks stop the ECO with their
+       errors)

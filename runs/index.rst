@@ -33,6 +33,8 @@ R12  see note  4      sign-off   +7.7            0               +3.3           
 R13  1fcc761   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 R14  b224d9a   4      sign-off   +15.7           0               +2.3           0         0    10,148           67,500
 R15  see note  4      sign-off   +7.8            0               +6.5           0         0    10,212           68,387
+R16  cd9a203   4      sign-off   +7.8            0               +6.5           0         0    10,212           68,387
+R17  cd9a203   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -98,6 +100,12 @@ on R13's final database, in R13's clone brought to fa700f6 (the ECO) and
 0121b21 (its sign-off): ``make hold-signoff hold-picture``. Its cell count
 adds the 878 hold buffers. Both are in the record Release 1.1: hold ECO.
 
+R16 and R17 are ``make signoff`` in two fresh clones with empty build
+folders at cd9a203, built side by side; both gave R13's database at every
+stage, and R16's hold ECO gave R15's. R16's row is that of its hold ECO,
+R17's that of release 1.0.1. Both are in the record Release 1.1.1:
+repeatable build, with the probes of the mirroring step.
+
 Records, by title:
 
 * First placement of the full design: P6.
@@ -111,3 +119,4 @@ Records, by title:
 * Clock tree and hold trials: T1 to T5, and the leaf split, fixed clock cells and early registers measured in R6 to R10.
 * Closing runs: R5, the ECO trial E1, R6 to R13, the global-route trials G1 and G2, and releases 1.0 and 1.0.1.
 * Release 1.1: hold ECO: the endpoints under +6 ps of release 1.0.1, the ECO of run R15 and its sign-off, run R14, and trial H1.
+* Release 1.1.1: repeatable build: where R14 parted from R13, the probes of the mirroring step, the fix, the checksum manifests, the hold ECO on R14's layout, the DRT-1231 stops, and runs R16 and R17.

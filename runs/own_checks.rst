@@ -129,3 +129,29 @@ and are not kept.
        moved by one site
      - ``hold_eco: 1 released fillers changed that no new cell covers``,
        error
+   * - ``make manifest-check`` (``scripts/manifest.py check``), by ``make
+       manifest-selftest``
+     - a linked copy of run R13's build whose ``4_cts.odb`` has the cell
+       ``cfg_applied_reg`` mirrored from R0 to MY
+       (``tests/faults/mirror_one_cell.tcl``), against a manifest of the
+       undamaged build; and copies of a manifest with a line deleted, no
+       head line or a wrong rule, and builds with a view SPEF missing or a
+       GDS truncated
+     - ``cts        different: 4_cts.odb differs`` and ``manifest: FAIL,
+       first stage that differs: cts``, exit 1; each of the others failed
+       with exit 1
+   * - released-cell check of ``flow/nel/hold_repair.tcl``, by ``make
+       hold-selftest``
+     - run R13's released database with the first released cell moved by
+       one site, or removed, after the repair's legalisation
+       (``tests/faults/hold_moved_cell.tcl``, with ``repair_timing`` stood
+       in)
+     - ``hold_repair: released cell _51870_ changed from {INVx1_ASAP7_75t_SL
+       113238 100440 R0} to {INVx1_ASAP7_75t_SL 113292 100440 R0}``, and
+       ``hold_repair: 1 released cells were removed``, error each
+   * - routing-attempt limit of ``flow/nel/hold_eco.tcl``, by ``make
+       hold-selftest``
+     - a stand-in for the ECO's child sessions
+       (``tests/faults/hold_attempts/openroad``) whose every routing
+       session stops with DRT-1231 on a pin of an unchanged cell
+     - six attempts, then ``hold_eco: not routed in 6 attempts``, error

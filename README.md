@@ -20,42 +20,54 @@ The 878 hold buffers of release 1.1 (run R15) in red over the cell rows (green) 
 
 ## Status
 
-The hand-off is **release 1.1**: the database of release 1.0.1 with a hold
-ECO that leaves at least +6 ps of hold at every endpoint, in every mode at
-every corner, for the chip's flat timing of the block (record Release 1.1:
-hold ECO, in `runs/`). `make hold-eco` adds 878 hold buffers in free sites
-by the pins that they serve and routes only their nets; no released cell
-moves, changes or goes, and the clock tree is untouched. Run R15 built it
-on run R13's final database of release 1.0.1: R13's clone, brought to
-commit fa700f6 (the ECO) and, while the ECO routed, to 0121b21 (sign-off's
-view-check fault names the files that it reads), ran `make hold-signoff
-hold-picture NUM_CORES=4 SIGNOFF_ARGS=--record`. The figures below are
-R15's. Sign-off of release 1.1 (`signoff/nel_hold.toml`,
-with `frozen` against the released database and the goal of 6 ps on hold)
-ended in SIGNOFF PASS (29 passed; `frozen`: 878 cells added, none removed,
-resized or moved), every own check passed (17 of 17), and `make
-hold-count` found no endpoint under +6 ps. In R15's clone at 0121b21, `signoff run
-signoff/nel_hold.toml --release` then passed (30 passed, `record` 20 of 20
-against the rows that R15 wrote). Release 1.1 is commit e1f7ef9, which
-records R15; its flow files are those of fa700f6 and its sign-off files
-those of 0121b21. In R15's clone brought to e1f7ef9, `--release` passed
-again for both configurations: `signoff/nel_hold.toml` (30 passed) and
-`signoff/nel.toml` on R13's build (29 passed, `record` 20 of 20 each). Later
-commits change only records.
+The hand-off is **release 1.1.1**: the layouts of release 1.0.1 and of its
+hold ECO, release 1.1, built again from the committed files bit for bit by
+a flow that repeats them (record Release 1.1.1: repeatable build, in
+`runs/`). The handed-off database, netlist, GDS, extraction and views are
+those of release 1.1; only the flow changed. A clean clone at b224d9a (run
+R14) had given another layout, because the mirroring step of the
+clock-tree stage (`optimize_mirroring`) settles ties between nets of equal
+length in the order of their addresses in memory, which in the stage's
+session changed from build to build (18,465 or 18,466 cells mirrored from
+one placement). The place and clock-tree stages now run that step in a
+second session on the stage's database read back from its file, where the
+order follows the file: the step gave R13's result in every one of ten
+such runs, and no step left the flow.
 
-Release 1.0.1 (commit 6db3304, run R13) stays signed off with
-`signoff/nel.toml`, and `runs/signoff.csv` keeps a record for each of the
-two configurations. A fresh clone with an empty build folder (run R14, at
-b224d9a) did not repeat R13's layout: the mirroring step at the end of the
-clock-tree stage mirrored 18,466 cells where R10, R12 and R13 mirrored
-18,465, and routing and the ECO differ from there on. R14's layout passed
-sign-off with `signoff/nel.toml` as well (SIGNOFF PASS, 18 of 18 checks,
-setup +15.7 ps, hold +2.3 ps), but it is not the released one, so one clean
-build did not give release 1.0.1 unchanged this time; that stays open
-(below). The RTL has not changed since the freeze candidate a46c798.
+Runs R16 and R17 are `make signoff` in two fresh clones with empty build
+folders at cd9a203, built side by side at four threads on a machine that
+other runs of the flow, an ECO and probes loaded as well (load average up
+to 51 on 15 cores). Both builds equal the manifest of release 1.0.1 at
+every stage (`make manifest-check`), and that manifest was written from run
+R13, the released build. R16 then ran the hold ECO (`make hold-signoff
+hold-picture NUM_CORES=4 SIGNOFF_ARGS=--record`), which equals the manifest
+of release 1.1, written from run R15, at every stage, and passed sign-off
+of `signoff/nel_hold.toml` (SIGNOFF PASS, 29 passed; `frozen`: 878 cells
+added, none removed, resized or moved) with every own check (17 of 17); the
+record it wrote is the committed one, byte for byte. R17's sign-off step of
+`make signoff` passed (SIGNOFF PASS nel, 29 passed, 18 of 18 steps). Then
+`signoff run signoff/nel.toml --release` passed in R17's clone (29 passed,
+`record` 20 of 20) and `signoff run signoff/nel_hold.toml --release` in R16's clone (30 passed,
+`record` 20 of 20). Release 1.1.1 is commit cd9a203;
+later commits change only documents and records. R16's `make signoff` was stopped after
+its views, before its own sign-off step, to leave memory to its hold ECO,
+and R17's route stage was stopped once and run again from its start; both
+are in the record.
+
+Releases 1.0.1 (commit 6db3304, run R13) and 1.1 (commit e1f7ef9, run
+R15) stand as released, and `runs/signoff.csv` keeps a record for each of
+the two configurations. `runs/manifest_*.txt` hold the SHA-256 sums of every stage's database and
+of the hand-off files of releases 1.0.1 and 1.1, and `make manifest-check
+MANIFEST=runs/manifest_1.1.txt` compares a build with them and names the
+first stage that differs. The hold ECO also closed on R14's layout, the
+test that it works on a layout other than the one it was written on (882
+buffers, hold +6.87 ps at FF, no endpoint under +6 ps, sign-off's `frozen`
+passes), and `make hold-selftest` shows its check of the released cells
+and its stop after six routing attempts failing on bad inputs. The figures
+below are R15's, whose database R16 repeated. The RTL has not changed since the freeze candidate a46c798.
 
 The table gives each target of the specification with run R15's figure
-(release 1.1). `runs/margin.rst` (written by `make hold-reports`) gives every
+(release 1.1, which R16 repeated). `runs/margin.rst` (written by `make hold-reports`) gives every
 margin of run R15 by mode and corner.
 
 | Target (specification) | Limit | Measured (R15) | Margin |
@@ -92,15 +104,12 @@ bench runs inside sign-off.
 
 Open items and known weaknesses:
 
-- A fresh clone did not repeat release 1.0.1 (run R14, at b224d9a): the
-  mirroring step at the end of the clock-tree stage (`optimize_mirroring`)
-  mirrored one cell more than in R10, R12 and R13, with the same inputs and
-  tools, and the layout differs from there on (ECO input setup +4.4 ps
-  against R13's +8.0 ps). The flow is not repeatable bit for bit, so a clean
-  build gives a layout of release 1.0.1 that passes the same stages but is
-  not the released one, and the hold ECO of release 1.1 is built on R13's
-  database, not on a clean build's. The cause inside the mirroring step is
-  not established.
+- The repeat rests on two clean builds (R16, R17) and on R10, R12 and R13
+  before them. The mirroring step's fault is in the tool and is only kept
+  out of reach: a session that changes a database and then runs a step that
+  orders objects by address can part builds again. Whether the installed
+  OpenROAD holds its tracker's fix for the step cannot be read from it.
+  The hosts were not varied (one machine).
 - Setup is still thin: +7.8 ps at SS on the packer's write gate enables and
   the export stream's ready. Hold is +6.5 ps at FF, and the trunk at 91.6%
   on M6 and M7 against 90%. The global router moves a clock
@@ -115,22 +124,25 @@ Open items and known weaknesses:
   average). Sign-off's `frozen` leaves fill cells out, so the 2,616
   released fillers under the new buffers are held by the ECO's own filler
   check only.
-- The hold ECO's own checks that no released cell moved, changed or went,
-  and its stop after six routing attempts, have not been seen to fail on a
-  bad input.
+- The hold ECO's check of the released cells compares master, origin and
+  orientation, not the placement status, so a status change alone would
+  pass it.
 - Sign-off times `shift` and `capture` without the registers behind the 288
   clock gates that those modes hold open; the hold count
   (`scripts/hold_count.tcl`) frees those gates and times them, and found
   them at +6.5 ps or more in R15.
 - The insertion delay (340.3 ps in R15, 340.1 ps in R13) meets the specification but misses the
   flow's own aim of 330 ps.
-- The ECO's incremental route stopped on a pin of an unchanged cell
-  (DRT-1231) in R5, R8, R9, R10, R12, R13 and R14 (in the router's first
-  optimization pass in R5 and R8, in its second from R9 on), and not in R6
-  or R11; the hold ECO stopped twice in R15, on pins of unchanged cells. The
-  ECO then routes the lost pins' nets again, which has closed every such
-  round except R14's, where the ECO's third attempt routed every signal
-  net again. The cause is not established.
+- The ECOs' detailed route stops with DRT-1231 on a pin of an unchanged
+  flop whose released wire the route stage cut on a gcell line across the
+  pin's M2 bar (2 to 14 nm past the line): a router worker beyond the line
+  then sees the wire's end on the pin and none of the pin's access points.
+  It happens in release 1.0.1's ECO and twice in the hold ECO, on R13's
+  and on R14's layout, and the next attempt, which routes the pin's net
+  again, passes it. A fix that reroutes every such net in the first
+  attempt routed R14's repaired database without a stop, but is not in the
+  flow, since it changes the released layouts and its timing effect was not
+  measured (record Release 1.1.1: repeatable build).
 - Timing and power of paths that touch the regfile and RAM macros are
   estimates, because the kit's views of them are typical only and carry no
   real power.
@@ -164,7 +176,7 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
 module, Python 3, GNU make, and the ASAP7 kit and flow platform at `$PDK_ROOT`
 and `$FLOW_HOME`. Only SIGNOFF PASS signs the block off: from `signoff run
-signoff/nel_hold.toml` for release 1.1, and from `signoff run
+signoff/nel_hold.toml` for releases 1.1 and 1.1.1, and from `signoff run
 signoff/nel.toml` for release 1.0.1.
 
 ## Use
@@ -192,6 +204,10 @@ signoff/nel.toml` for release 1.0.1.
 | `make hold-picture` | where the hold buffers landed (`runs/nel_hold.png`) |
 | `make hold-paths` | the worst hold paths at FF in `func` before and after the ECO, under `build/hold/build/nel/reports/` |
 | `make hold-reports RUN=R15 COMMIT=...` | the margin table of a release 1.1 run into `runs/margin.rst` |
+| `make manifest-check MANIFEST=runs/manifest_1.1.txt` | compares `build/nel` and `build/hold/build/nel` with a release's checksum manifests, stage by stage; fails on any difference and names the first stage that differs |
+| `make manifest-write RELEASE=...` | writes the manifests of a release from the build |
+| `make manifest-selftest` | the manifest check on a copy of the build with one cell of `4_cts.odb` mirrored, which it must fail |
+| `make hold-selftest` | the hold ECO's released-cell check and routing-attempt limit on bad inputs, which must stop it |
 | `make four-state` | the four-state reset run on the RTL |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
@@ -205,8 +221,9 @@ holds every result and is never committed.
 | `rtl/` | the Verilog, one module a file, top `nel` |
 | `tb/` | the self-checking testbench and the project's macro models |
 | `model/` | the reference model and the case generator |
-| `tests/` | generated cases and the depth runs |
+| `tests/` | generated cases, the depth runs and the fault inputs of the own checks |
 | `flow/` | constraints, grade script, synthesis and layout scripts, and the hold ECO of release 1.1 (`flow/hold.mk`) |
 | `signoff/` | the sign-off configurations of releases 1.0.1 (`nel.toml`) and 1.1 (`nel_hold.toml`) and the locked limits |
 | `doc/` | specification, interface and design review |
-| `runs/` | the run table and run records |
+| `scripts/` | the own checks and reports; `scripts/repeat/` holds the diagnostic scripts of the mirroring study |
+| `runs/` | the run table, run records and the releases' checksum manifests |
