@@ -112,7 +112,7 @@ and at one thread with it off, and R13's ``3_place.odb`` (b2304b8d873e629f).
 A session that reads a database and then changes it still holds the new
 objects wherever its allocations put them. The route, ECO, final and hold
 ECO stages each start by reading their input, and none of them mirrors; the
-two builds below show whether they repeat.
+two builds of section The release run show whether they repeat.
 
 Checksum manifest
 -----------------
@@ -364,6 +364,10 @@ then ``signoff run signoff/nel_hold.toml --release`` in R16's clone::
 
 The first two lines of that listing are from ``make hold-signoff``, the last
 two from ``--release``.
+
+In R16's clone brought to 89a32c8, the commit that records these runs,
+``--release`` passed again for both configurations (``nel_hold`` 30
+passed, ``nel`` 29 passed, ``record`` 20 of 20 each).
 
 ``frozen`` counted 878 cells added, none removed, resized or moved, and
 1,881 nets rerouted, as in R15. The rows that ``--record`` wrote into

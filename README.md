@@ -49,7 +49,10 @@ record it wrote is the committed one, byte for byte. R17's sign-off step of
 `signoff run signoff/nel.toml --release` passed in R17's clone (29 passed,
 `record` 20 of 20) and `signoff run signoff/nel_hold.toml --release` in R16's clone (30 passed,
 `record` 20 of 20). Release 1.1.1 is commit cd9a203;
-later commits change only documents and records. R16's `make signoff` was stopped after
+later commits change only documents and records. In R16's clone brought to
+89a32c8, which records R16 and R17, `--release` passed again for both
+configurations (`nel_hold` 30 passed, `nel` 29 passed, `record` 20 of 20
+each). R16's `make signoff` was stopped after
 its views, before its own sign-off step, to leave memory to its hold ECO,
 and R17's route stage was stopped once and run again from its start; both
 are in the record.
