@@ -1,4 +1,4 @@
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 FWD_DEPTH ?=
 export NUM_CORES FLOW_HOME

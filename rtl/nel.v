@@ -66,10 +66,11 @@ module nel #(
   wire [15:0] cfg_tmpl_sec;
   wire [5:0]  cfg_tmpl_words;
   wire [15:0] cfg_data_set_id;
-  wire [4:0]  tmpl_addr;
-  wire [31:0] tmpl_data;
+  wire [2:0]  tmpl_addr;
+  wire [255:0] tmpl_data;
   wire        msg_boundary;
   wire        cfg_applied;
+  wire        commit_pending;
 
   // in stage
   wire         in_vld;
@@ -380,6 +381,7 @@ module nel #(
     .tmpl_data      (tmpl_data),
     .msg_boundary   (msg_boundary),
     .cfg_applied    (cfg_applied),
+    .commit_pending (commit_pending),
     .exp_tvalid     (exp_tvalid),
     .exp_tready     (exp_tready),
     .exp_tdata      (exp_tdata),
@@ -422,6 +424,7 @@ module nel #(
     .tmpl_data         (tmpl_data),
     .msg_boundary      (msg_boundary),
     .cfg_applied       (cfg_applied),
+    .commit_pending    (commit_pending),
     .table_empty       (table_empty),
     .cnt_events        (in_vld),
     .cnt_creates       (cnt_creates),

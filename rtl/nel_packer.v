@@ -17,10 +17,11 @@ module nel_packer (
   input  wire [15:0]  cfg_tmpl_sec,
   input  wire [5:0]   cfg_tmpl_words,
   input  wire [15:0]  cfg_data_set_id,
-  output wire [4:0]   tmpl_addr,
-  input  wire [31:0]  tmpl_data,
+  output wire [2:0]   tmpl_addr,
+  input  wire [255:0] tmpl_data,
   output wire         msg_boundary,
   input  wire         cfg_applied,
+  input  wire         commit_pending,
 
   output wire [1:0]   write_valid,
   output wire [15:0]  write_row,
@@ -92,11 +93,10 @@ module nel_packer (
   reg         elapsed_borrow;
   reg  [2:0]  time_hold;
   reg         tmpl_busy;
-  reg         tmpl_flush;
   reg         tmpl_last;
-  reg  [4:0]  tmpl_index;
-  reg  [2:0]  tmpl_lane;
   reg  [2:0]  tmpl_word;
+  reg  [2:0]  tmpl_group;
+  reg  [2:0]  tmpl_left;
   reg  [8:0]  tmpl_base;
   reg  [9:0]  tmpl_end;
   wire [255:0] tmpl_reg;
@@ -139,15 +139,17 @@ module nel_packer (
   // template due
   wire        enable_rise = cfg_enable & ~enable_q;
   wire        tmpl_want = tmpl_due | cfg_applied | enable_rise | msgs_reached | time_due;
-  wire        tmpl_go = tmpl_want & cfg_enable & (cfg_tmpl_words != 6'd0);
-  wire [4:0]  tmpl_last_index = cfg_tmpl_words[4:0] - 5'd1;
+  wire        tmpl_go = tmpl_want & (cfg_tmpl_words != 6'd0);
 
-  wire        tmpl_start = ~msg_open & ~tmpl_busy & ~boundary_q & tmpl_go & tmpl_room;
-  wire        tmpl_fill = tmpl_busy & ~tmpl_flush;
+  // a waiting commit holds every start until it has applied, since the builder reads the
+  // active words until its last word is in the lanes
+  wire        commit_hold = commit_pending & ~msg_open;
+
+  wire        tmpl_start = ~msg_open & ~tmpl_busy & ~boundary_q & tmpl_go & tmpl_room & ~commit_hold;
 
   // a close goes ahead of a template word, which can wait
   wire        close_fire = msg_open & close_req & close_room & room_one;
-  wire        tmpl_enq = tmpl_busy & tmpl_flush & ~tmpl_full & ~close_fire;
+  wire        tmpl_enq = tmpl_busy & ~tmpl_full & ~close_fire;
   wire        tmpl_done = tmpl_enq & tmpl_last;
   wire [15:0] msgs_since_one = msgs_since + {15'd0, msgs_since != 16'hffff};
   wire        msgs_one_reached = msgs_since_one >= cfg_tmpl_msgs;
@@ -158,12 +160,12 @@ module nel_packer (
   wire        have_two = queue_count[3:1] != 3'd0;
 
   wire        open_phase = msg_open & ~close_req & ~tmpl_enq;
-  wire        start_phase = ~msg_open & ~boundary_q & ~tmpl_go & ~tmpl_enq;
+  wire        start_phase = ~msg_open & ~boundary_q & ~tmpl_go & ~commit_hold;
 
   wire        open_take_one = open_phase & have_one & room_x & room_one;
   wire        open_take_two = open_phase & have_two & left_two & room_x & room_y & room_two;
   wire        start_take_one = start_phase & have_one & room_one;
-  wire        start_take_two = start_phase & have_two & (cfg_max_records[7:1] != 7'd0) & room_y & room_two;
+  wire        start_take_two = start_phase & ~tmpl_enq & have_two & (cfg_max_records[7:1] != 7'd0) & room_y & room_two;
   wire        take_one = open_take_one | start_take_one;
   wire        take_two = open_take_two | start_take_two;
 
@@ -229,9 +231,12 @@ module nel_packer (
   wire         msg_open_next = (msg_open & ~close_fire) | start_take_one;
   wire         tmpl_busy_next = (tmpl_busy & ~tmpl_done) | tmpl_start;
 
-  assign msg_boundary = ~tmpl_busy & ((msg_open & close_req) | (~msg_open & boundary_q));
+  // every point with no data message open, or at a close, and with no template word left to read
+  wire        close_point = ~tmpl_busy & ((msg_open & close_req) | (~msg_open & boundary_q));
+
+  assign msg_boundary = (~msg_open | close_req) & (~tmpl_busy | tmpl_last);
   assign write_priority = (have_two | close_req | tmpl_busy | pend_vld) & ~filled;
-  assign tmpl_addr = tmpl_index;
+  assign tmpl_addr = tmpl_group;
 
   // message sequencing
   always @(posedge clk) begin
@@ -252,7 +257,7 @@ module nel_packer (
       cnt_templates <= 1'b0;
       left_two <= 1'b0;
     end else begin
-      boundary_q <= ~msg_open_next & ~tmpl_busy_next & ~((msg_boundary | tmpl_done) & (have_one | tmpl_go));
+      boundary_q <= ~msg_open_next & ~tmpl_busy_next & ~((close_point | tmpl_done) & (have_one | tmpl_go));
       alloc_ptr <= alloc_next;
       spill_level <= level_next;
       freed_q <= read_freed;
@@ -369,69 +374,66 @@ module nel_packer (
   end
 
   // template builder
+  // one 32-byte word a cycle, the header and the first four template words at the start
   always @(posedge clk) begin
     if (rst) begin
       tmpl_busy <= 1'b0;
-      tmpl_flush <= 1'b0;
       tmpl_last <= 1'b0;
-      tmpl_index <= 5'd0;
-      tmpl_lane <= 3'd0;
       tmpl_word <= 3'd0;
+      tmpl_group <= 3'd0;
+      tmpl_left <= 3'd0;
       tmpl_base <= 9'd0;
       tmpl_end <= 10'd0;
     end else if (tmpl_start) begin
       tmpl_busy <= 1'b1;
-      tmpl_flush <= 1'b0;
-      tmpl_last <= 1'b0;
-      tmpl_index <= 5'd0;
-      tmpl_lane <= 3'd4;
+      tmpl_last <= tmpl_size == 3'd1;
       tmpl_word <= 3'd0;
+      tmpl_group <= 3'd1;
+      tmpl_left <= tmpl_size - 3'd1;
       tmpl_base <= alloc_ptr[8:0];
       tmpl_end <= alloc_tmpl;
-    end else if (tmpl_fill) begin
-      tmpl_index <= tmpl_index + 5'd1;
-      tmpl_lane <= tmpl_lane + 3'd1;
-      if ((tmpl_lane == 3'd7) | (tmpl_index == tmpl_last_index)) begin
-        tmpl_flush <= 1'b1;
-      end
-      if (tmpl_index == tmpl_last_index) begin
-        tmpl_last <= 1'b1;
-      end
     end else if (tmpl_enq) begin
       if (tmpl_last) begin
         tmpl_busy <= 1'b0;
+        tmpl_last <= 1'b0;
+        tmpl_group <= 3'd0;
       end else begin
-        tmpl_flush <= 1'b0;
+        tmpl_last <= tmpl_left == 3'd1;
         tmpl_word <= tmpl_word + 3'd1;
-        tmpl_lane <= 3'd0;
+        tmpl_group <= tmpl_group + 3'd1;
+        tmpl_left <= tmpl_left - 3'd1;
       end
     end
   end
 
   wire [15:0]  tmpl_length = {8'd0, cfg_tmpl_words, 2'b00} + 16'd16;
-  wire [255:0] tmpl_start_word = {128'd0, message_header(tmpl_length, now_sec, seq_total, cfg_obs_domain)};
+  wire [127:0] tmpl_header = message_header(tmpl_length, now_sec, seq_total, cfg_obs_domain);
+  wire         tmpl_load = tmpl_start | (tmpl_enq & ~tmpl_last);
 
   genvar lane;
   generate
     for (lane = 0; lane < 8; lane = lane + 1) begin : g_tmpl_lane
       wire        lane_clk;
-      wire        lane_fill = tmpl_fill & (tmpl_lane == lane);
       reg  [31:0] data;
 
       nel_clock_gate u_gate (
         .clk        (clk),
-        .enable     (tmpl_start | lane_fill | (tmpl_enq & ~tmpl_last)),
+        .enable     (tmpl_load),
         .test_enable(test_enable),
         .gated_clk  (lane_clk)
       );
 
-      always @(posedge lane_clk) begin
-        if (tmpl_start) begin
-          data <= tmpl_start_word[32*lane +: 32];
-        end else if (lane_fill) begin
-          data <= swap32(tmpl_data);
-        end else begin
-          data <= 32'd0;
+      if (lane < 4) begin : g_header
+        always @(posedge lane_clk) begin
+          if (tmpl_start) begin
+            data <= tmpl_header[32*lane +: 32];
+          end else begin
+            data <= swap32(tmpl_data[32*lane +: 32]);
+          end
+        end
+      end else begin : g_words
+        always @(posedge lane_clk) begin
+          data <= swap32(tmpl_data[32*lane +: 32]);
         end
       end
 

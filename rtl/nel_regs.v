@@ -22,10 +22,11 @@ module nel_regs (
   output reg  [15:0] cfg_tmpl_sec,
   output reg  [5:0]  cfg_tmpl_words,
   output reg  [15:0] cfg_data_set_id,
-  input  wire [4:0]  tmpl_addr,
-  output wire [31:0] tmpl_data,
+  input  wire [2:0]  tmpl_addr,
+  output reg  [255:0] tmpl_data,
   input  wire        msg_boundary,
   output reg         cfg_applied,
+  output reg         commit_pending,
 
   input  wire        table_empty,
   input  wire        cnt_events,
@@ -44,7 +45,6 @@ module nel_regs (
 
   localparam COUNTERS = 11;
 
-  reg         commit_pending;
   reg         write_refused;
   reg         table_empty_seen;
   reg  [7:0]  shadow_max_records;
@@ -256,7 +256,27 @@ module nel_regs (
     end
   endgenerate
 
-  assign tmpl_data = template_active[32*tmpl_addr +: 32];
+  // template words in 32-byte groups behind the 16-byte message header, zero from TMPL_WORDS on
+  wire [31:0]   template_used = (cfg_tmpl_words[5] ? 32'hffffffff : ((32'd1 << cfg_tmpl_words[4:0]) - 32'd1));
+  wire [1023:0] template_masked;
+
+  genvar w;
+  generate
+    for (w = 0; w < 32; w = w + 1) begin : template_mask
+      assign template_masked[32*w +: 32] = template_active[32*w +: 32] & {32{template_used[w]}};
+    end
+  endgenerate
+
+  always @(*) begin
+    case (tmpl_addr)
+      3'd0: tmpl_data = {template_masked[127:0], 128'd0};
+      3'd1: tmpl_data = template_masked[383:128];
+      3'd2: tmpl_data = template_masked[639:384];
+      3'd3: tmpl_data = template_masked[895:640];
+      3'd4: tmpl_data = {128'd0, template_masked[1023:896]};
+      default: tmpl_data = 256'd0;
+    endcase
+  end
 
   // counter increments, registered to keep the sources off the adders
   always @(posedge clk) begin

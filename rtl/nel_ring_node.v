@@ -45,7 +45,14 @@ module nel_ring_node (
 
   // port registers
   always @(posedge ring_clk) begin
-    in_vld <= ring_i_vld;
+    if (ring_rst) begin
+      in_vld <= 1'b0;
+    end else begin
+      in_vld <= ring_i_vld;
+    end
+  end
+
+  always @(posedge ring_clk) begin
     in_sop <= ring_i_sop;
     in_data <= ring_i_data;
   end
@@ -125,9 +132,8 @@ module nel_ring_node (
     end
   end
 
-  // a lone header must leave as an idle cycle, and with two cycles of
-  // latency its data word is still on the pins when the header moves on.
-  // these two pins therefore also feed the output register directly
+  // a lone header must leave as an idle cycle. the header moves on at the edge
+  // that samples its data word, so these two pins also feed the output register
   wire data_follows = ring_i_vld & ~ring_i_sop;
   wire header_out = header & data_follows;
 
