@@ -322,11 +322,15 @@ and says "not run" until then.
        with two. The bench held the stream only to a no-drop margin.
      - medium
      - The arbitration is as designed and the RTL is unchanged. The
-       interface specification gives the rule that the RTL keeps (at most 2
-       idle cycles a message without templates), the specification the
-       ceiling of 46/48, and the bench checks the rule on every run.
-     - every bench run, and the fault of a drain that idles once more in
-       each message, which fails ``+test=buffer_full``
+       specification gives the ceiling of 46/48 and the interface
+       specification no bound on the idle cycles of a message, because a
+       message can meet more than two reads that the writer's priority holds
+       off (3 and 4 idle cycles at ``MAX_RECORDS`` 6 and about 0.77 eviction
+       records a cycle). The bench holds its own runs without templates to 2
+       idle cycles a message.
+     - saturate (goal of 0.95 records a cycle), every bench run at the
+       bench's limit, and the fault of a drain that idles once more in each
+       message, which fails ``+test=buffer_full``
      - passes in runs R12 and R13 (sign-off ``bench`` and ``faults``)
    * - G13
      - The specification let the scanner expire at a registered queue

@@ -4,8 +4,12 @@ NAT event logging engine interface
 ``nel`` is seen through three interfaces on the core clock and one on the ring
 clock. Events and the time base enter on the west edge. The pass-through with
 its tickets and the export stream leave on the east edge. The register ring
-enters and leaves on the north edge. Every input port is registered right
-behind its pin and every output port comes straight from a register. The
+enters and leaves on the north edge. Every output port comes straight from a
+register, and every input port is registered right behind its pin. Three
+inputs also drive logic in the same cycle. ``ring_i_vld`` and ``ring_i_sop``
+feed the ring output registers, because the node decides from the next word on
+the pins whether a header leaves, and ``exp_tready`` is the load enable of the
+export output registers and of the drain's skid buffer. The
 formats of events, tickets, records, messages and ring packets are defined in
 the specification, sections Formats, Export and Register ring, and the port
 budgets in its section Grade and targets.
@@ -76,13 +80,8 @@ with ``exp_tready`` high and ``exp_tvalid`` low can therefore fall while a
 committed message is in the buffer, inside a message as well as between two
 messages. Such an idle cycle falls where the packer takes the RAM that holds
 the next word, or in the first 4 cycles after a message is committed to an
-empty drain, which is the read latency of the RAMs. While ``TMPL_WORDS`` is 0
-and ``MAX_RECORDS`` is at least 4, at most 2 idle cycles fall on one message,
-counting those inside it and those before its first beat beyond the 4 cycles
-of latency. Template messages hold the packer's priority for longer, and no
-bound is given for a stream that carries them. The commit is not visible at
-the ports, so in general only the idle cycles inside a message can be judged
-there.
+empty drain, which is the read latency of the RAMs. No bound is given on the
+idle cycles of a message.
 
 Byte ``i`` of a beat is ``exp_tdata[8i+7:8i]`` with its enable
 ``exp_tkeep[i]``, and byte 0 of the first beat is byte 0 of the message.
@@ -99,14 +98,16 @@ Register ring
 
 ``ring_i_*`` is sampled at every rising edge of ``ring_clk``. A word with
 ``vld`` low is idle, and its ``sop`` and data are ignored. A word present on
-``ring_i`` before edge ``k`` leaves on ``ring_o`` after edge ``k+2``, either
+``ring_i`` before edge ``k`` leaves on ``ring_o`` after edge ``k+1``, either
 unchanged, replaced by a word of a response, or replaced by an idle word when
-it is dropped. This node latency of 2 ring cycles holds in every state but the
+it is dropped. This node latency of 1 ring cycle holds in every state but the
 ring reset. A response takes the two cycles of the request it replaces. The
 status field of a request header is ignored.
 
-An access to the core takes about 6 ring cycles. A read is answered ok by
-the first repeat of the request that reaches the node after that.
+An access to the core takes about 6 ring cycles, and the node is busy for at
+most 10 ring cycles after the data word of a request, at the rated clocks. A
+read is answered ok by the first repeat of the request that reaches the node
+after that.
 
 Registers
 ---------
@@ -176,7 +177,9 @@ Counters
 The counters are 48 bits wide and wrap. Reading the low word of counter ``k``
 takes a snapshot of all 48 bits and returns bits 31:0. Reading the high word of
 the same counter next returns bits 47:32 of that snapshot. Any other order
-gives no defined high word.
+gives no defined high word. Counters 0 to 8 count an event or a scanner
+decision within 8 cycles of the edge that captured its slot, and counters 9
+and 10 count a message before its first beat leaves.
 
 ===  ===================  ===============================================================
 k    Counter              Counts
@@ -251,8 +254,9 @@ resource, or states that their order is free.
      - The read returns the old word, and the forwarding window supplies the
        update.
    * - An eviction or count record and an expiry record in one cycle
-     - The eviction record enters the queue first. The scanner expires only
-       when the queue has room for both, and an expiry record is not lost.
+     - Records enter the queue in slot order, the eviction or count record of
+       a slot ahead of its expiry record. The scanner expires only when the
+       queue has room for both, and an expiry record is not lost.
    * - An eviction or count record and a full queue
      - The record is dropped and counted in dropped records.
    * - A spill write and a spill read on one RAM in one cycle

@@ -274,9 +274,13 @@ must empty the table while logging is disabled. Each decision is one of:
 
 ``now`` is the tick of the ``tb_time`` captured in slot ``t``.
 
-Under full load about half the slots conflict and a sweep takes about 1 us.
-With no events it takes 512 ns. The smallest tick (``TICK_SHIFT`` = 16) is about
-15 us. Each entry is therefore visited at each tick value and is marked
+The scanner moves only in slots whose logged event leaves its bank free.
+Logged events that read the bank of the scanner's slot in every cycle hold it
+for as long as they last, so expiry, overdue marking and ``FLUSH`` have no
+time bound. Under full load with random keys about half the slots conflict
+and a sweep takes about 1 us. With no events it takes 512 ns. The smallest
+tick (``TICK_SHIFT`` = 16) is about 15 us. Under such traffic each entry is
+therefore visited at each tick value and is marked
 overdue when its age first reaches 2048, well before the age wraps at 4096.
 This matters while expiry waits for a full buffer. An overdue entry never
 matches an event, is the first choice as a victim, and its record carries the
@@ -316,7 +320,7 @@ Bytes               Field
 4..7                export time, ``tb_time[63:32]`` at the close
 8..11               sequence number, data records in all earlier data
                     messages since the core reset, mod 2^32
-12..15              observation domain, ``OBS_DOMAIN``
+12..15              observation domain, ``OBS_DOMAIN`` when the message opens
 16..17              set id, ``DATA_SET_ID``
 18..19              set length, 4 + 32n
 20+32k..51+32k      record k
@@ -337,12 +341,14 @@ words of 32 bits, and its length is ``16 + 4 * TMPL_WORDS``. Word ``j`` is
 placed at bytes ``16+4j`` to ``19+4j``, most significant byte first. The words
 are sent as written, so they must contain the template set header and the
 field specifiers. The sequence number is the count of data records exported so
-far, and the export time is ``tb_time[63:32]`` when the message starts.
+far, and the export time is ``tb_time[63:32]`` when the packer starts writing
+it. A data message opens with its first record, and a template message when
+the packer starts it.
 
 A template message is due when ``TMPL_WORDS`` is not 0 and one of these holds:
 
-* none has been sent since the core reset, since ``ENABLE`` was set, or since
-  the last applied commit,
+* none has been sent since the core reset, since ``ENABLE`` changed from 0 to
+  1, or since the last applied commit,
 * ``TMPL_INTERVAL_MSGS`` is not 0 and that many data messages have closed
   since the last template,
 * ``TMPL_INTERVAL_SEC`` is not 0 and ``tb_time[63:32]`` has advanced that many
@@ -391,12 +397,11 @@ packer writes one word per record and one more per message, the word 0 held
 until the close, so both RAMs are busy in every cycle and the drain loses one
 beat per closed message. With ``k`` idle cycles a message the ceiling is
 ``n / (n+1+k)``, and with ``k`` = 1 it is 46/48 = 0.958 records a cycle, which
-still meets the goal. Closes are at least ``n`` cycles apart, so a message
-meets two closes, and the bound of 2 idle cycles in the interface
-specification (section Export stream), only once in about ``n/2`` messages.
-Every message at that bound would give 46/49 = 0.939. The saturate run of the
-testbench on the RTL of commit 22a40a6 shows 0.9571 records a cycle, with 7
-of 166 messages at 2 idle cycles. With templates the packer holds the RAMs
+still meets the goal. No bound is given on the idle cycles of a message,
+because each of them follows a read of the next word that the writer's
+priority held off, and a message can meet several of them. The saturate run
+of the testbench on the RTL of commit a5c7dbb shows 0.9571 records a cycle,
+and at most 2 idle cycles on one message. With templates the packer holds the RAMs
 for longer, and the formula above is only an upper limit.
 
 Register ring
@@ -453,7 +458,9 @@ is done.
 
 An access crosses to the core through a four-phase request and acknowledge,
 each through a two-flop synchronizer, with address, data and the write flag
-held stable while the request is high. An access takes about 6 ring cycles.
+held stable while the request is high. An access takes about 6 ring cycles,
+and the node is busy for at most 10 ring cycles after the data word of a
+request, at the rated clocks.
 Configuration, status and counters live in the core domain.
 
 Resets
