@@ -472,6 +472,7 @@ module nel_tb;
   int expiry_records = 0;
   int eviction_records = 0;
   int messages_since_template = 0;
+  int longest_data_run = 0;
   int max_records_seen = 0;
   bit stall_pending = 1'b0;
   logic [255:0] stall_data = '0;
@@ -819,6 +820,9 @@ module nel_tb;
         fail($sformatf("data message at %0d s, last template at %0d s", export_time, last_template_time));
       end
       messages_since_template++;
+      if (messages_since_template > longest_data_run) begin
+        longest_data_run = messages_since_template;
+      end
       data_messages++;
       if (count > max_records_seen) begin
         max_records_seen = count;
@@ -1625,6 +1629,30 @@ module nel_tb;
     end
   endtask
 
+  // bindings of one subscriber with a new outside address each, so that from the third event
+  // on each one evicts an entry
+  task automatic evict_in_turn(int count, int gap_min, int gap_max);
+    logic [63:0] r;
+    r = prng();
+    @(posedge clk);
+    gen_kind = GEN_LIST;
+    time_running = 1'b1;
+    drive_mode = DRIVE_GEN;
+    for (int k = 0; k < count; k++) begin
+      gen_list.push_back(make_event(2'b01, r[15:0], r[47:16], 16'd2000, 32'h64500000 + 32'(k), 16'(k)));
+      wait (gen_list.size() == 0);
+      core_cycles(gap_min + int'(prng_below(gap_max - gap_min + 1)));
+    end
+    drive_mode = DRIVE_IDLE;
+  endtask
+
+  task automatic write_template(int words, logic [7:0] set);
+    for (int k = 0; k < words; k++) begin
+      ring_write(A_TMPL + 16'(4 * k), {set, 8'(k), 16'h0004});
+    end
+    ring_write(A_TMPL_WORDS, 32'(words));
+  endtask
+
   task automatic enable_logging(int tick_shift, int max_age);
     ring_write(A_TICK_SHIFT, 32'(tick_shift));
     ring_write(A_MAX_AGE, 32'(max_age));
@@ -1751,6 +1779,149 @@ module nel_tb;
     if (saturated_records == 0) begin
       fail("buffer full: no record of an overdue entry");
     end
+  endtask
+
+  // one record a message and a template after each, at a rate far below the export ceiling,
+  // so the spill buffer never fills and no record may be dropped
+  task automatic test_drops_below_ceiling(int words, int count, int gap_min, int gap_max, string what);
+    logic [47:0] dropped;
+    logic [47:0] high_water;
+    start_up(64'h0000_2400_0000_0000, 64'd4096);
+    write_template(words, 8'h02);
+    ring_write(A_TMPL_MSGS, 32'd1);
+    ring_write(A_TMPL_SEC, 32'd0);
+    ring_write(A_MAX_RECORDS, 32'd1);
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    enable_logging(28, 1);
+    evict_in_turn(count + 2, gap_min, gap_max);
+    wait_stream_quiet(300, 20000);
+    read_counter(C_DROPPED, dropped);
+    read_counter(C_HIGH_WATER, high_water);
+    $display("%s: %0d eviction records exported, dropped %0d, spill high-water %0d words", what,
+             eviction_records, dropped, high_water);
+    if (dropped != 0) begin
+      fail($sformatf("%s: %0d of %0d records dropped below the export ceiling (spill high-water %0d)", what,
+                     dropped, count, high_water));
+    end
+    if (eviction_records != count) begin
+      fail($sformatf("%s: %0d of %0d eviction records exported", what, eviction_records, count));
+    end
+    check_counters_consistent(what);
+  endtask
+
+  task automatic test_commit_in_flow();
+    logic [31:0] status;
+    int answered;
+    int limit;
+    int waited;
+    start_up(64'h0000_2800_0000_0000, 64'd4096);
+    write_template(21, 8'h03);
+    ring_write(A_TMPL_MSGS, 32'd1);
+    ring_write(A_MAX_RECORDS, 32'd4);
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    enable_logging(28, 1);
+    start_generated(GEN_THRASH, 77);
+    core_cycles(4000);
+
+    // new limit and template word while every event evicts
+    longest_data_run = 0;
+    ring_write(A_MAX_RECORDS, 32'd3);
+    ring_write(A_TMPL + 4, 32'h0133_0015);
+    ring_write(A_CTRL, 32'h5);
+    answered = cycle;
+
+    // the message open when the commit reaches the core closes at most 256 * MAX_AGE cycles
+    // after its first record, and the other 344 cycles cover the write crossing to the core and
+    // two STATUS reads with the poll interval between them
+    limit = 600;
+    status = 32'd0;
+    do begin
+      ring_read(A_STATUS, status);
+      if (status[1]) begin
+        core_cycles(50);
+      end
+    end while (status[1] && cycle - answered < limit);
+    if (status[1]) begin
+      fail($sformatf("commit in flow: STATUS %h, commit still pending %0d cycles after the write", status,
+                     cycle - answered));
+    end
+    waited = cycle - answered;
+    for (int k = 0; k < 1000 && commit_waiting; k++) begin
+      @(posedge clk);
+    end
+    if (commit_waiting) begin
+      fail($sformatf("commit in flow: no template with the new TMPL[1] %0d cycles after the write",
+                     cycle - answered));
+    end else if (!status[1]) begin
+      $display("commit in flow: STATUS[1] read 0 after %0d cycles, new template after %0d", waited,
+               cycle - answered);
+    end
+    core_cycles(500);
+    stop_generated();
+    wait_stream_quiet(300, 20000);
+    if (longest_data_run > 1) begin
+      fail($sformatf("commit in flow: %0d data messages in a row with TMPL_INTERVAL_MSGS 1", longest_data_run));
+    end
+    check_counters_consistent("commit in flow");
+  endtask
+
+  // templates are due whatever ENABLE is, and the scanner and FLUSH keep messages coming
+  // while logging is off
+  task automatic test_template_disabled();
+    logic [31:0] status;
+    int data_before;
+    int templates_before;
+    start_up(64'h0000_2C00_0000_0000, 64'd4096);
+    write_template(5, 8'h04);
+    ring_write(A_TMPL_MSGS, 32'd2);
+    ring_write(A_TMPL_SEC, 32'd0);
+    ring_write(A_MAX_RECORDS, 32'd4);
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    enable_logging(28, 1);
+    start_generated(GEN_THRASH, 128);
+    core_cycles(4000);
+    stop_generated();
+    ring_write(A_CTRL, 32'h0);
+    core_cycles(600);
+
+    // commit with logging off
+    ring_write(A_TMPL + 4, 32'h0144_0005);
+    ring_write(A_CTRL, 32'h4);
+    core_cycles(600);
+    ring_read(A_STATUS, status);
+    if (status[1]) begin
+      fail($sformatf("template while disabled: STATUS %h 600 cycles after the commit", status));
+    end
+    if (commit_waiting) begin
+      fail("template while disabled: no template with the new TMPL[1] 600 cycles after the commit");
+    end
+
+    // flush with logging off
+    data_before = data_messages;
+    templates_before = template_messages;
+    longest_data_run = 0;
+    ring_write(A_CTRL, 32'h2);
+    for (int k = 0; k < 100; k++) begin
+      ring_read(A_STATUS, status);
+      if (status[0]) begin
+        break;
+      end
+    end
+    if (!status[0]) begin
+      fail("template while disabled: table never empty after flush");
+    end
+    wait_stream_quiet(300, 20000);
+    $display("template while disabled: flush sent %0d data and %0d template messages", data_messages - data_before,
+             template_messages - templates_before);
+    if (longest_data_run > 2) begin
+      fail($sformatf("template while disabled: %0d data messages in a row with TMPL_INTERVAL_MSGS 2",
+                     longest_data_run));
+    end
+    ring_write(A_CTRL, 32'h0);
+    check_counters_consistent("template while disabled");
   endtask
 
   task automatic test_ring_registers(string what);
@@ -1963,6 +2134,35 @@ module nel_tb;
     ring_expect(A_OBS_DOMAIN, cfg_obs_domain, "stray words");
   endtask
 
+  // a packet sampled at the second and third ring_clk edges after ring_rst_n rises falls in the
+  // ring reset and is lost, while one at the fourth and fifth edges is forwarded by the node,
+  // which has no number yet
+  task automatic test_ring_reset_release();
+    logic [31:0] early_header;
+    logic [31:0] late_header;
+    logic [33:0] seen [4];
+    early_header = {NODE, 2'd0, 2'd0, 8'd1, A_OBS_DOMAIN};
+    late_header = {NODE, 2'd0, 2'd0, 8'd2, A_OBS_DOMAIN};
+    reset_ring(RING_RESET_CYCLES);
+    for (int k = 0; k < 6; k++) begin
+      @(negedge ring_clk);
+      if (k >= 2) begin
+        seen[k - 2] = {ring_o_vld, ring_o_sop, ring_o_data};
+      end
+      ring_i_vld = k < 4;
+      ring_i_sop = k == 0 || k == 2;
+      ring_i_data = k == 0 ? early_header : k == 2 ? late_header : 32'd0;
+    end
+    if (seen[0][33] || seen[1][33]) begin
+      fail($sformatf("ring reset release: packet sampled at edges 2 and 3 came out as %h %h, expected idle words",
+                     seen[0], seen[1]));
+    end
+    if (seen[2] != {2'b11, late_header} || seen[3] != {2'b10, 32'd0}) begin
+      fail($sformatf("ring reset release: packet sampled at edges 4 and 5 came out as %h %h, expected %h %h", seen[2],
+                     seen[3], {2'b11, late_header}, {2'b10, 32'd0}));
+    end
+  endtask
+
   // records may be dropped only once the spill buffer has been full
   task automatic check_drops(string what);
     logic [47:0] dropped;
@@ -2144,6 +2344,9 @@ module nel_tb;
     config_defaults();
     ring_write(A_TICK_SHIFT, 32'd16);
     test_ring_commit_in_traffic();
+
+    // words around the end of a ring reset
+    test_ring_reset_release();
   endtask
 
   task automatic test_resets();
@@ -2337,6 +2540,8 @@ module nel_tb;
         run_case("msg_count");
         run_case("msg_single");
         run_case("msg_max");
+        test_commit_in_flow();
+        test_template_disabled();
       end
       "outside_address": begin
         deadline_ns = 1.0e5;
@@ -2352,6 +2557,8 @@ module nel_tb;
       "buffer_full": begin
         deadline_ns = 2.0e5;
         test_buffer_full();
+        test_drops_below_ceiling(32, 198, 20, 40, "templates of 32 words");
+        test_drops_below_ceiling(4, 300, 1, 7, "templates of 4 words");
       end
       "ring": begin
         deadline_ns = 8.0e5;
