@@ -7,6 +7,7 @@ module nel_tb;
   localparam int CORE_RESET_CYCLES = 160;
   localparam int IDLE_PER_MESSAGE = 2;
   localparam int CLOSE_MARGIN = 16;
+  localparam int DROP_WINDOW = 16;
   localparam int RING_RESET_CYCLES = 8;
   localparam logic [3:0] NODE = 4'd5;
 
@@ -190,7 +191,6 @@ module nel_tb;
   endfunction
 
   // configuration as the bench wrote it
-  logic        cfg_enable;
   logic        cfg_flush;
   int          cfg_tick_shift;
   logic [15:0] cfg_hash_seed;
@@ -219,7 +219,6 @@ module nel_tb;
   logic [31:0] commit_tmpl [32];
 
   function automatic void config_defaults();
-    cfg_enable = 1'b0;
     cfg_flush = 1'b0;
     cfg_tick_shift = 28;
     cfg_hash_seed = 16'd0;
@@ -268,7 +267,6 @@ module nel_tb;
   function automatic void config_note(logic [15:0] address, logic [31:0] data);
     case (address)
       A_CTRL: begin
-        cfg_enable = data[0];
         cfg_flush = data[1];
         if (data[2]) begin
           commit_waiting = 1'b1;
@@ -443,6 +441,7 @@ module nel_tb;
     int           creates;
     int           deletes;
     logic [63:0]  open_time;
+    int           open_cycle;
     bit           by_eviction;
   } entry_t;
 
@@ -501,6 +500,17 @@ module nel_tb;
 
   pending_record_t pending_records [$];
 
+  // spill words in use, bounded from above per cycle since the core reset. each word counts from
+  // the cycle that made its record, word 0 with record 0 and a template with the last record
+  // ahead of it, until its beat is taken
+  int          spill_start = 0;
+  int          reserve_at [$];
+  int          beats_through [$];
+  int          beats_taken = 0;
+  int          last_record_made = 0;
+  int          cycle_of_time [logic [63:0]];
+  int          drop_cycles [$];
+
   function automatic bit reset_at(int index);
     if (index < 0) begin
       return 1'b1;
@@ -547,10 +557,18 @@ module nel_tb;
     pending_records.delete();
     events_in = 0;
     events_out = 0;
+    spill_start = cycle + 1;
+    reserve_at.delete();
+    beats_through.delete();
+    beats_taken = 0;
+    last_record_made = 0;
+    cycle_of_time.delete();
+    drop_cycles.delete();
   endfunction
 
   // ticket checks that hold for any traffic
-  function automatic void check_ticket(logic [127:0] data, logic [63:0] time_value, logic [31:0] ticket);
+  function automatic void check_ticket(logic [127:0] data, logic [63:0] time_value, int capture_cycle,
+                                      logic [31:0] ticket);
     logic [1:0] kind;
     logic [1:0] code;
     bit side;
@@ -644,6 +662,7 @@ module nel_tb;
     entry.creates = kind == 2'b01 ? 1 : 0;
     entry.deletes = kind == 2'b10 ? 1 : 0;
     entry.open_time = time_value;
+    entry.open_cycle = capture_cycle;
     entry.by_eviction = code == 2'd2;
     slot_entries[slot].push_back(entry);
     slot_used[slot] = 1'b1;
@@ -750,6 +769,9 @@ module nel_tb;
       end
     end
     closes_unrecorded += found;
+    for (int i = 0; i < found; i++) begin
+      drop_cycles.push_back(slot_entries[slot][i + 1].open_cycle);
+    end
     for (int i = 0; i <= found; i++) begin
       void'(slot_entries[slot].pop_front());
     end
@@ -770,6 +792,7 @@ module nel_tb;
     logic [15:0] set_length;
     logic [255:0] record;
     int count;
+    int made;
     bit template_found;
     version = {message_byte(0), message_byte(1)};
     header_length = {message_byte(2), message_byte(3)};
@@ -811,11 +834,11 @@ module nel_tb;
       if (count < 1 || count > 255 || count > max_records_allowed()) begin
         fail($sformatf("data message with %0d records, limit %0d", count, max_records_allowed()));
       end
-      if (cfg_enable && !commit_waiting && active_tmpl_words != 0 && cfg_tmpl_msgs != 0
+      if (!commit_waiting && active_tmpl_words != 0 && cfg_tmpl_msgs != 0
           && messages_since_template >= cfg_tmpl_msgs && cfg_tmpl_sec == 0) begin
         fail($sformatf("%0d data messages without a template", messages_since_template + 1));
       end
-      if (cfg_enable && !commit_waiting && active_tmpl_words != 0 && cfg_tmpl_sec != 0
+      if (!commit_waiting && active_tmpl_words != 0 && cfg_tmpl_sec != 0
           && export_time - last_template_time > 32'(cfg_tmpl_sec + 1)) begin
         fail($sformatf("data message at %0d s, last template at %0d s", export_time, last_template_time));
       end
@@ -842,6 +865,11 @@ module nel_tb;
         end
         records_seen++;
         pending_records.push_back('{now_cycle, record});
+        made = made_index(record);
+        reserve_at[made] += k == 0 ? 2 : 1;
+        if (made > last_record_made) begin
+          last_record_made = made;
+        end
       end
       sequence_expected = sequence_expected + 32'(count);
     end else begin
@@ -858,7 +886,22 @@ module nel_tb;
       messages_since_template = 0;
       last_template_time = export_time;
       template_messages++;
+      reserve_at[last_record_made] += message_beat_count;
     end
+  endfunction
+
+  // the earliest cycle since the reset with the close time of a record
+  function automatic int made_index(logic [255:0] record);
+    logic [63:0] close_time;
+    int made;
+    for (int i = 0; i < 8; i++) begin
+      close_time[63 - 8 * i -: 8] = record[8 * i +: 8];
+    end
+    made = cycle_of_time.exists(close_time) ? cycle_of_time[close_time] - spill_start : 0;
+    if (made < 0) begin
+      return 0;
+    end
+    return made < reserve_at.size() ? made : reserve_at.size() - 1;
   endfunction
 
   function automatic int max_records_allowed();
@@ -905,7 +948,8 @@ module nel_tb;
     return count != 0;
   endfunction
 
-  // the idle-cycle bound is derived without template messages and for messages of at least 4 records
+  // the limit of 2 idle cycles a message is the testbench's own, not a specified bound, and holds
+  // only without templates and for messages of at least 4 records
   function automatic bit idle_bound_applies();
     if (active_tmpl_words != 0 || (commit_waiting && commit_tmpl_words != 0)) begin
       return 1'b0;
@@ -1069,7 +1113,7 @@ module nel_tb;
           end
           ticket_position++;
         end
-        check_ticket(item.data, item.time_value, ev_o_ticket);
+        check_ticket(item.data, item.time_value, item.cycle, ev_o_ticket);
       end
     end
     while (passing.size() != 0 && passing[0].cycle < c - PASS_LATENCY - 12) begin
@@ -1092,12 +1136,18 @@ module nel_tb;
       if (!idle_bound_applies()) begin
         message_template_free = 1'b0;
       end
+      if (!cycle_of_time.exists(tb_time)) begin
+        cycle_of_time[tb_time] = c;
+      end
+      reserve_at.push_back(0);
       if (exp_tready && !exp_tvalid) begin
         note_idle(c);
       end
       if (exp_tvalid && exp_tready) begin
+        beats_taken++;
         take_beat(c);
       end
+      beats_through.push_back(beats_taken);
       stall_pending = exp_tvalid && !exp_tready;
       stall_data = exp_tdata;
       stall_keep = exp_tkeep;
@@ -1461,13 +1511,55 @@ module nel_tb;
     for (int s = 0; s < 512; s++) begin
       if (slot_entries[s].size() > 1) begin
         closes_unrecorded += slot_entries[s].size() - 1;
+        for (int i = 1; i < slot_entries[s].size(); i++) begin
+          drop_cycles.push_back(slot_entries[s][i].open_cycle);
+        end
       end
     end
     if (48'(closes_unrecorded) != value[C_DROPPED]) begin
       fail($sformatf("%s: %0d closed entries never exported, dropped counter %0d", what, closes_unrecorded,
                      value[C_DROPPED]));
     end
+    check_drop_times(what);
   endtask
+
+  // a record may be dropped only while the spill buffer is full, so the bound on the words in
+  // use must reach 512 within DROP_WINDOW cycles of the event that closed its entry
+  function automatic void check_drop_times(string what);
+    int in_use [$];
+    int reserved;
+    int drop_index;
+    int most;
+    int with_room;
+    int first_cycle;
+    int first_most;
+    reserved = 0;
+    for (int t = 0; t < reserve_at.size(); t++) begin
+      reserved += reserve_at[t];
+      in_use.push_back(reserved - beats_through[t]);
+    end
+    with_room = 0;
+    foreach (drop_cycles[k]) begin
+      most = 0;
+      drop_index = drop_cycles[k] - spill_start;
+      for (int t = drop_index - DROP_WINDOW; t <= drop_index + DROP_WINDOW; t++) begin
+        if (t >= 0 && t < in_use.size() && in_use[t] > most) begin
+          most = in_use[t];
+        end
+      end
+      if (most < 512) begin
+        if (with_room == 0) begin
+          first_cycle = drop_cycles[k];
+          first_most = most;
+        end
+        with_room++;
+      end
+    end
+    if (with_room != 0) begin
+      fail($sformatf("%s: %0d of %0d records dropped with room in the spill buffer, first at cycle %0d (%0d words)",
+                     what, with_room, drop_cycles.size(), first_cycle, first_most));
+    end
+  endfunction
 
   // case runs
   string case_root = "tests/cases";
@@ -1661,6 +1753,30 @@ module nel_tb;
     ring_write(A_CTRL, 32'h1);
   endtask
 
+  task automatic flush_table(int polls, string what);
+    logic [31:0] status;
+    ring_write(A_CTRL, 32'h2);
+    status = 32'd0;
+    for (int k = 0; k < polls && !status[0]; k++) begin
+      ring_read(A_STATUS, status);
+    end
+    if (!status[0]) begin
+      fail($sformatf("%s: table never empty after flush", what));
+    end
+  endtask
+
+  // entries close only by eviction, and messages at most 256 cycles after their first record
+  task automatic start_templates(logic [63:0] start_time, int words, logic [7:0] set, int interval, int max_records);
+    start_up(start_time, 64'd4096);
+    write_template(words, set);
+    ring_write(A_TMPL_MSGS, 32'(interval));
+    ring_write(A_TMPL_SEC, 32'd0);
+    ring_write(A_MAX_RECORDS, 32'(max_records));
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    enable_logging(28, 1);
+  endtask
+
   // runs
   task automatic test_workload();
     int first;
@@ -1786,14 +1902,7 @@ module nel_tb;
   task automatic test_drops_below_ceiling(int words, int count, int gap_min, int gap_max, string what);
     logic [47:0] dropped;
     logic [47:0] high_water;
-    start_up(64'h0000_2400_0000_0000, 64'd4096);
-    write_template(words, 8'h02);
-    ring_write(A_TMPL_MSGS, 32'd1);
-    ring_write(A_TMPL_SEC, 32'd0);
-    ring_write(A_MAX_RECORDS, 32'd1);
-    ring_write(A_IDLE_TIMEOUT, 32'd2047);
-    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
-    enable_logging(28, 1);
+    start_templates(64'h0000_2400_0000_0000, words, 8'h02, 1, 1);
     evict_in_turn(count + 2, gap_min, gap_max);
     wait_stream_quiet(300, 20000);
     read_counter(C_DROPPED, dropped);
@@ -1815,13 +1924,7 @@ module nel_tb;
     int answered;
     int limit;
     int waited;
-    start_up(64'h0000_2800_0000_0000, 64'd4096);
-    write_template(21, 8'h03);
-    ring_write(A_TMPL_MSGS, 32'd1);
-    ring_write(A_MAX_RECORDS, 32'd4);
-    ring_write(A_IDLE_TIMEOUT, 32'd2047);
-    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
-    enable_logging(28, 1);
+    start_templates(64'h0000_2800_0000_0000, 21, 8'h03, 1, 4);
     start_generated(GEN_THRASH, 77);
     core_cycles(4000);
 
@@ -1873,14 +1976,7 @@ module nel_tb;
     logic [31:0] status;
     int data_before;
     int templates_before;
-    start_up(64'h0000_2C00_0000_0000, 64'd4096);
-    write_template(5, 8'h04);
-    ring_write(A_TMPL_MSGS, 32'd2);
-    ring_write(A_TMPL_SEC, 32'd0);
-    ring_write(A_MAX_RECORDS, 32'd4);
-    ring_write(A_IDLE_TIMEOUT, 32'd2047);
-    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
-    enable_logging(28, 1);
+    start_templates(64'h0000_2C00_0000_0000, 5, 8'h04, 2, 4);
     start_generated(GEN_THRASH, 128);
     core_cycles(4000);
     stop_generated();
@@ -1903,16 +1999,7 @@ module nel_tb;
     data_before = data_messages;
     templates_before = template_messages;
     longest_data_run = 0;
-    ring_write(A_CTRL, 32'h2);
-    for (int k = 0; k < 100; k++) begin
-      ring_read(A_STATUS, status);
-      if (status[0]) begin
-        break;
-      end
-    end
-    if (!status[0]) begin
-      fail("template while disabled: table never empty after flush");
-    end
+    flush_table(100, "template while disabled");
     wait_stream_quiet(300, 20000);
     $display("template while disabled: flush sent %0d data and %0d template messages", data_messages - data_before,
              template_messages - templates_before);
@@ -2163,7 +2250,8 @@ module nel_tb;
     end
   endtask
 
-  // records may be dropped only once the spill buffer has been full
+  // records may be dropped only once the spill buffer has been full. the time of each drop is
+  // judged by check_drop_times once the stream has drained
   task automatic check_drops(string what);
     logic [47:0] dropped;
     logic [47:0] high_water;
@@ -2192,7 +2280,6 @@ module nel_tb;
   endtask
 
   task automatic test_ring_commit_in_traffic();
-    logic [31:0] data;
     int templates_before;
     ring_write(A_OBS_DOMAIN, 32'h0000BEEF);
     ring_write(A_MAX_RECORDS, 32'd8);
@@ -2263,16 +2350,7 @@ module nel_tb;
     ring_write_refused(A_HASH_SEED, 32'h1);
     ring_expect(A_STATUS, 32'd4, "hash seed while not empty");
     ring_expect(A_HASH_SEED, 32'(cfg_hash_seed), "hash seed while not empty");
-    ring_write(A_CTRL, 32'h2);
-    for (int k = 0; k < 400; k++) begin
-      ring_read(A_STATUS, data);
-      if (data[0]) begin
-        break;
-      end
-    end
-    if (!data[0]) begin
-      fail("table never empty after flush");
-    end
+    flush_table(400, "commit in traffic");
     wait_stream_quiet(1500, 20000);
     ring_write(A_CTRL, 32'h0);
     ring_write(A_HASH_SEED, 32'h0102);
