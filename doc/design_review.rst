@@ -6,9 +6,11 @@ finding was shown with a failing case and fixed in the specification, and none
 relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
 the gate-level and layout runs R4 to R8, G12 to G15 from the hand-off of
-release 1.0, G16 from the hand-off of release 1.0.1, and G17 and G18 from
-the hand-off of release 1.1. All are fixed in the specifications, the testbench, the
-constraints, the flow or the project's scripts, with the RTL unchanged. A covering test named as a word is a testbench run
+release 1.0, G16 from the hand-off of release 1.0.1, G17 and G18 from
+the hand-off of release 1.1, and G19 to G22 from cases at the ports of
+release 1.1.1. G1 to G18 are fixed in the specifications, the testbench, the
+constraints, the flow or the project's scripts, with the RTL unchanged, and
+G19 to G22 in the RTL of release 1.2. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
 
@@ -148,8 +150,10 @@ and says "not run" until then.
      - high
      - The queue is 8 deep, the packer takes two records a cycle to catch up,
        and every lost record is counted in dropped records.
-     - saturate with templates (``+test=saturate +templates``), messages
-     - passes
+     - saturate with templates (``+test=saturate +templates``), messages,
+       and buffer_full for a template after every data message (G19)
+     - passes; with a template after every data message records were still
+       lost until G19
    * - S4
      - A slot can be closed and reopened more than once within one tick, so
        side, index and first-seen tick in a ticket did not identify one record.
@@ -418,3 +422,49 @@ and says "not run" until then.
      - passes (R14's layout: 882 buffers, hold +6.87 ps at FF, no endpoint
        under +6 ps, ``frozen`` passes; both checks stop the ECO with their
        errors)
+   * - G19
+     - With a template message due after every data message, records were
+       dropped while the spill buffer held a few words (``MAX_RECORDS`` 1,
+       ``TMPL_WORDS`` 32, ``TMPL_INTERVAL_MSGS`` 1, a record every 20 to 40
+       cycles: 35 of 198 lost at a high-water mark of 14 words). The packer
+       took one 32-bit template word a cycle, so a template held it for
+       about ``TMPL_WORDS`` + 6 cycles, and a due template held every data
+       start.
+     - high
+     - The register file gives the template words 32 bytes at a time and
+       the packer writes one buffer word a cycle. A data message can open
+       while template words are queued.
+     - buffer_full, with 32 template words and with 4 (300 records, a mean
+       gap of 4 cycles)
+     - not run
+   * - G20
+     - A commit stayed pending while records kept coming and a long template
+       was due at every boundary (``MAX_RECORDS`` 4, ``TMPL_WORDS`` 21, 0.3
+       records a cycle: ``STATUS[1]`` still 1 after 6,800 cycles). The
+       boundary was masked while a template was written, and the point
+       after a template was skipped whenever a record or a template waited.
+     - high
+     - A boundary is every cycle with no data message open, or with a close
+       requested, once the last template word has been read. A waiting
+       commit holds every start until it has applied.
+     - messages (``STATUS[1]`` clear within 600 cycles, no two data
+       messages in a row)
+     - not run
+   * - G21
+     - No template message followed a commit or came between data messages
+       while ``ENABLE`` was 0, though the scanner and ``FLUSH`` send data
+       messages then (a flush sent 127 data messages and no template).
+     - medium
+     - The rule for a template due has no term on ``ENABLE``, as the
+       specification gives it.
+     - messages
+     - not run
+   * - G22
+     - A ring word sampled at the second ``ring_clk`` edge after
+       ``ring_rst_n`` rose was acted on, while the synchronized ring reset
+       was still asserted, and the node forwarded the packet.
+     - medium
+     - The port register of ``ring_i_vld`` is cleared by the synchronized
+       ring reset.
+     - ring, at both ring clocks
+     - not run

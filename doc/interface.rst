@@ -165,11 +165,12 @@ until it is written 0, and new events are still logged if ``ENABLE`` is 1.
 
 The registers marked shadowed are written to shadow copies, and a read
 returns the shadow copy. Writing 1 to ``COMMIT`` sets ``STATUS[1]``. At the
-next message boundary, which is at once when no data message is open, all
-shadow copies become active together, ``STATUS[1]`` clears and a template
-message becomes due. Shadow writes made while a commit is pending go out with
-that commit. Software waits for ``STATUS[1]`` to read 0 before it starts the
-next set.
+next message boundary, which is at once when no data message is open and no
+template words are being read, all shadow copies become active together,
+``STATUS[1]`` clears and a template message becomes due. Shadow writes made
+while a commit is pending go out with that commit. Software waits for
+``STATUS[1]`` to read 0 before it starts the next set. Templates are due and
+sent whatever ``ENABLE`` is (specification, section Messages).
 
 Counters
 ~~~~~~~~

@@ -309,8 +309,10 @@ Messages
 ~~~~~~~~
 
 The packer takes up to two records a cycle from the queue and catches up
-after a template message or a close. A data message with ``n`` records has
-this layout:
+after a template message or a close. It writes a template message one word a
+cycle from the cycle after its start, and the next data message can open
+while the template's words are still queued. A data message with ``n``
+records has this layout:
 
 ==================  ==========================================================
 Bytes               Field
@@ -355,7 +357,11 @@ A template message is due when ``TMPL_WORDS`` is not 0 and one of these holds:
   seconds since the last template.
 
 It is written at the next message boundary, not inside a data message, and
-ahead of the next data message. Each message starts on a word boundary.
+ahead of the next data message. Each message starts on a word boundary. A
+message boundary is a cycle in which no data message is open, or the open one
+has reached its close, and the packer has read the last word of the template
+message that it writes, if any. A commit that waits for a boundary holds the
+start of every message until it has applied.
 
 Spill buffer and drain
 ~~~~~~~~~~~~~~~~~~~~~~
