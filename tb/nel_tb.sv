@@ -831,8 +831,9 @@ module nel_tb;
       if (set_length != 16'(length - 16)) begin
         fail($sformatf("data set length %0d in a message of %0d bytes", set_length, length));
       end
-      if (count < 1 || count > 255 || count > max_records_allowed()) begin
-        fail($sformatf("data message with %0d records, limit %0d", count, max_records_allowed()));
+      if (count < 1 || count > 255 || count > records_limit(set_id)) begin
+        fail($sformatf("data message with %0d records and set id %h, limit %0d", count, set_id,
+                       records_limit(set_id)));
       end
       if (!commit_waiting && active_tmpl_words != 0 && cfg_tmpl_msgs != 0
           && messages_since_template >= cfg_tmpl_msgs && cfg_tmpl_sec == 0) begin
@@ -909,6 +910,19 @@ module nel_tb;
       return commit_max_records;
     end
     return cfg_max_records;
+  endfunction
+
+  // a data message lies between two boundaries, and its set id tells which limit applies
+  function automatic int records_limit(logic [15:0] set_id);
+    int limit;
+    limit = 0;
+    if (set_id == active_data_set_id) begin
+      limit = cfg_max_records;
+    end
+    if (commit_waiting && set_id == commit_data_set_id && commit_max_records > limit) begin
+      limit = commit_max_records;
+    end
+    return limit;
   endfunction
 
   function automatic bit template_equals(logic [31:0] words [32], int word_count, int length);
@@ -2011,6 +2025,60 @@ module nel_tb;
     check_counters_consistent("template while disabled");
   endtask
 
+  // two settings sets committed in turn under eviction traffic. they differ in set id, record
+  // limit and template length, so a message started in the cycle of an apply shows parts of both
+  task automatic test_commit_alternating(int rounds);
+    int limits [2];
+    int words [2];
+    logic [15:0] set_ids [2];
+    int side;
+    int waited;
+    int slowest;
+    limits = '{2, 3};
+    words = '{8, 12};
+    set_ids = '{16'h0A08, 16'h0B0C};
+    start_up(64'h0000_3400_0000_0000, 64'd4096);
+    for (int k = 0; k < 12; k++) begin
+      ring_write(A_TMPL + 16'(4 * k), {8'h05, 8'(k), 16'h0004});
+    end
+    ring_write(A_TMPL_WORDS, 32'(words[0]));
+    ring_write(A_DATA_SET_ID, 32'(set_ids[0]));
+    ring_write(A_MAX_RECORDS, 32'(limits[0]));
+    ring_write(A_TMPL_MSGS, 32'd2);
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    enable_logging(28, 1);
+    start_generated(GEN_THRASH, 64);
+    core_cycles(3000);
+
+    slowest = 0;
+    for (int n = 1; n <= rounds; n++) begin
+      side = n % 2;
+      ring_write(A_MAX_RECORDS, 32'(limits[side]));
+      ring_write(A_DATA_SET_ID, 32'(set_ids[side]));
+      ring_write(A_TMPL_WORDS, 32'(words[side]));
+      ring_write(A_CTRL, 32'h5);
+      waited = 0;
+      while (commit_waiting && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (commit_waiting) begin
+        fail($sformatf("alternating commits: no template of set %0d %0d cycles after commit %0d", side, waited, n));
+        break;
+      end
+      if (waited > slowest) begin
+        slowest = waited;
+      end
+      core_cycles(int'(prng_below(40)));
+    end
+    $display("alternating commits: %0d rounds, %0d data and %0d template messages, slowest commit %0d cycles",
+             rounds, data_messages, template_messages, slowest);
+    stop_generated();
+    wait_stream_quiet(300, 20000);
+    check_counters_consistent("alternating commits");
+  endtask
+
   task automatic test_ring_registers(string what);
     logic [31:0] data;
     logic [47:0] counter;
@@ -2620,6 +2688,7 @@ module nel_tb;
         run_case("msg_max");
         test_commit_in_flow();
         test_template_disabled();
+        test_commit_alternating(150);
       end
       "outside_address": begin
         deadline_ns = 1.0e5;
