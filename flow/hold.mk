@@ -1,4 +1,4 @@
-# Release 1.1: the hold ECO on the released database of release 1.0.1 (make final), in a project
+# The hold ECO on the released database (make final), in a project
 # root of its own, build/hold, whose build/nel is the ECO's build folder. Its flow and scripts
 # are the project's, linked, so that the ECO's steps, the final stage, the views and the own
 # measurements run there unchanged and read and write only the ECO's files. The released
@@ -46,7 +46,7 @@ hold-count: hold-eco
 	  -- scripts/hold_counts.sh eco build/nel/6_final.odb build/nel/6_final.spef --require
 	@cat $(HOLD_BUILD)/reports/hold_eco.txt
 
-# the hand-off views of release 1.1, as the views stage writes them for release 1.0.1
+# the hand-off views of the ECO database, as the views stage writes them for the released one
 hold-views: hold-eco
 	@$(HOLD_RUN) flow/stage.sh views build/nel/views/nel.lef build/nel/final.sha256 \
 	  $(OPENROAD_SCRIPTS) flow/nel/views.tcl flow/nel/clock_gates.tcl \
@@ -55,18 +55,18 @@ hold-views: hold-eco
 	  xargs -P $(NUM_CORES) -n 2 sh -c "NEL_VIEW_MODE=\$$0 NEL_VIEW_CORNER=\$$1 $(OPENROAD) -threads 1 flow/nel/views.tcl \
 	  > build/nel/logs/views_\$$0_\$$1.log 2>&1 && echo views: \$$0 \$$1 done || { tail -n 20 build/nel/logs/views_\$$0_\$$1.log; exit 1; }"'
 
-# sign-off of release 1.1 and the own scripts on the ECO database
+# sign-off of signoff/nel_hold.toml and the own scripts on the ECO database
 hold-signoff: hold-count hold-views
 	scripts/signoff_hold.sh
 
-# where the hold buffers landed, as red squares over the cell outlines and macros of release 1.1
+# where the hold buffers landed, as red squares over the cell outlines and macros
 hold-picture: hold-eco
 	NEL_MARKERS=$(HOLD_BUILD)/reports/hold_buffers.txt \
 	  NEL_HIDDEN_LAYERS="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 LVT SLVT" \
 	  $${PYTHON_EXE:-python3} scripts/layout_png.py $(HOLD_BUILD)/6_final.def runs/nel_hold.png \
 	  $(PICTURE_LEFS) > $(HOLD_BUILD)/logs/hold_picture.log 2>&1
 
-# the margin table of a finished release 1.1 run into runs/margin.rst; the floorplan and the
+# the margin table of a finished hold ECO run into runs/margin.rst; the floorplan and the
 # feed points are the released build's
 .PHONY: hold-reports
 hold-reports:

@@ -20,7 +20,7 @@ step depths tests/run_depths.sh
 step four-state scripts/four_state.sh
 step place make place NUM_CORES=4
 step early signoff run signoff/nel.toml --early build/nel/3_place.odb --out build/signoff/early
-# release 1.1's configuration and the limits that it includes read without error; its checks
+# the hold ECO's configuration and the limits that it includes read without error; its checks
 # need the layout, and its lock check the locked files, which a clone does not have
 step hold-config signoff validate signoff/nel_hold.toml
 step floorplan make check-floorplan

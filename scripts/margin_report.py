@@ -222,7 +222,7 @@ def main():
     parser.add_argument("--commit", required=True)
     parser.add_argument("--build", default="build")
     parser.add_argument("--config", default="signoff/nel.toml")
-    # a run whose sign-off, reports and own steps lie elsewhere (release 1.1's hold ECO, whose
+    # a run whose sign-off, reports and own steps lie elsewhere (the hold ECO, whose
     # floorplan and feed points are the released build's)
     parser.add_argument("--signoff-dir", help="default: BUILD/signoff/nel")
     parser.add_argument("--reports", help="default: BUILD/nel/reports")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of release 1.1 (signoff/nel_hold.toml) on the hold ECO's database, with the own
+# Sign-off of signoff/nel_hold.toml on the hold ECO's database, with the own
 # scripts for what sign-off does not measure, run on the ECO's build in its project root
 # build/hold: the clock report at each corner and its comparison with the released database's,
 # the threshold-flavour share, scan shift and the four-state run on the ECO's netlist, and the

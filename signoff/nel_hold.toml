@@ -1,7 +1,7 @@
-# Release 1.1: the hold ECO on the released database of release 1.0.1. Timed in every mode at
-# every corner as signoff/nel.toml times release 1.0.1, with the layout frozen against the
-# released database and hold held to the project's target of 6 ps at every endpoint, the margin
-# that flat timing of the chip takes from hold inside the block.
+# The hold ECO on the released database (make final). Timed in every mode at every corner as
+# signoff/nel.toml times the released database, with the layout frozen against it and hold
+# held to the project's target of 6 ps at every endpoint, the margin that flat timing of the
+# chip takes from hold inside the block.
 include = ["signoff/nel.limits.toml", "signoff/nel.power.toml"]
 design = "design.json"
 patience = 4

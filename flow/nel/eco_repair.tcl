@@ -37,6 +37,76 @@ proc say {line} {
   close $channel
 }
 
+# A clock buffer that drives more than 8 buffers can leave its far loads above the
+# specification's 75 ps tree pin slew once routed (84.2 ps at SS in run R18, from a root buffer
+# of a table bank with 16 loads). Such a buffer gets a twin beside the farther half of its
+# loads, driven from the same net, so that no clock level is added. The aim leaves 5 ps for the
+# new wires, which this session does not see until the next extraction.
+set eco_clock_slew_aim 70
+set eco_clock_fanout 8
+
+proc slow_clock_drivers {} {
+  set drivers {}
+  foreach cell [get_cells clkbuf_*] {
+    set output [get_pins -of_objects $cell -filter direction==output]
+    set net [get_nets -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter direction==input]
+    if {[llength $loads] <= $::eco_clock_fanout} {
+      continue
+    }
+    set worst 0
+    foreach pin $loads {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst > $::eco_clock_slew_aim} {
+      lappend drivers [list [sta::sta_to_db_inst $cell] $worst]
+    }
+  }
+  return $drivers
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_clock_driver {inst} {
+  set block [ord::get_db_block]
+  set input [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  lassign [center $inst] x0 y0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend loads [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm $x $y]
+    }
+  }
+  set far [lrange [lsort -integer -decreasing -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load distance iterm x y
+    $iterm disconnect
+    $iterm connect $twin_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  return [llength $far]
+}
+
+set slow_drivers [slow_clock_drivers]
+
 set figures {}
 foreach {check side} {setup max hold min} {
   foreach corner {slow fast} {
@@ -47,7 +117,7 @@ set before [expr {$round == 1 ? "as routed" : "after round [expr {$round - 1}]"}
 say "eco: $before, [join $figures {, }] ps"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup >= 0 && $hold >= $eco_hold_floor} {
+if {$setup >= 0 && $hold >= $eco_hold_floor && [llength $slow_drivers] == 0} {
   say "eco: closed $before, setup >= 0 and hold >= $eco_hold_floor ps"
   exit
 }
@@ -90,6 +160,11 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+foreach driver $slow_drivers {
+  lassign $driver inst worst
+  set moved [split_clock_driver $inst]
+  say "eco: round $round, clock buffer [$inst getName] ([format %.1f $worst] ps at a load) gets a twin for $moved of its loads"
 }
 repair_design_all
 repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent 2

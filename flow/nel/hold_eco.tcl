@@ -1,4 +1,4 @@
-# The hold ECO of release 1.1 on the released database of release 1.0.1: hold buffers at the
+# The hold ECO on the released database (make final): hold buffers at the
 # endpoints under the hold target, placed in free sites and routed on their own nets, with
 # every released cell, the wires of every other net and the clock tree left as they are.
 #
@@ -8,7 +8,7 @@
 # and the fill (finish_fill of setup.tcl, which the ECO's fill step runs). The repair
 # (hold_repair.tcl) is the hold ECO's own: it adds buffers and nothing else, and starts from the
 # released database's extraction; so is the placing back of the released fillers (hold_fill.tcl). The final
-# stage (final.tcl) then writes the database, netlist, GDS and extraction of release 1.1.
+# stage (final.tcl) then writes the ECO's database, netlist, GDS and extraction.
 source flow/nel/settings.tcl
 
 # the ECO's procedures, without its repair rounds
