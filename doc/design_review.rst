@@ -7,10 +7,10 @@ relaxes a requirement. Findings R1 to R10 come from the first round and S1 to
 S6 from the second, which checked the fixed plan. Findings G1 to G11 come from
 the gate-level and layout runs R4 to R8, G12 to G15 from the hand-off of
 release 1.0, G16 from the hand-off of release 1.0.1, G17 and G18 from
-the hand-off of release 1.1, and G19 to G22 from cases at the ports of
-release 1.1.1. G1 to G18 are fixed in the specifications, the testbench, the
-constraints, the flow or the project's scripts, with the RTL unchanged, and
-G19 to G22 in the RTL of release 1.2. A covering test named as a word is a testbench run
+the hand-off of release 1.1, G19 to G22 from cases at the ports of
+release 1.1.1, and G23 from run R18. G1 to G18 and G23 are fixed in the
+specifications, the testbench, the constraints, the flow or the project's
+scripts, with the RTL unchanged, and G19 to G22 in the RTL of release 1.2. A covering test named as a word is a testbench run
 (``+test=NAME``). The status column is filled in when the covering run passes,
 and says "not run" until then.
 
@@ -436,7 +436,8 @@ and says "not run" until then.
        while template words are queued.
      - buffer_full, with 32 template words and with 4 (300 records, a mean
        gap of 4 cycles)
-     - not run
+     - passes in run R19 (sign-off ``bench``); fails on release 1.1.1 (35 of
+       198 and 95 of 300 records dropped)
    * - G20
      - A commit stayed pending while records kept coming and a long template
        was due at every boundary (``MAX_RECORDS`` 4, ``TMPL_WORDS`` 21, 0.3
@@ -448,8 +449,9 @@ and says "not run" until then.
        requested, once the last template word has been read. A waiting
        commit holds every start until it has applied.
      - messages (``STATUS[1]`` clear within 600 cycles, no two data
-       messages in a row)
-     - not run
+       messages in a row), and commits of two settings sets in turn
+     - passes in run R19 (``STATUS[1]`` clear after 95 cycles); fails on
+       release 1.1.1 (still pending after 694 cycles)
    * - G21
      - No template message followed a commit or came between data messages
        while ``ENABLE`` was 0, though the scanner and ``FLUSH`` send data
@@ -457,8 +459,10 @@ and says "not run" until then.
      - medium
      - The rule for a template due has no term on ``ENABLE``, as the
        specification gives it.
-     - messages
-     - not run
+     - messages, and the template intervals judged in every run whatever
+       ``ENABLE`` is
+     - passes in run R19 (128 data and 64 template messages in the flush);
+       fails on release 1.1.1 (no template, and the ring runs' flush too)
    * - G22
      - A ring word sampled at the second ``ring_clk`` edge after
        ``ring_rst_n`` rose was acted on, while the synchronized ring reset
@@ -467,4 +471,15 @@ and says "not run" until then.
      - The port register of ``ring_i_vld`` is cleared by the synchronized
        ring reset.
      - ring, at both ring clocks
-     - not run
+     - passes in run R19; fails on release 1.1.1 (the packet is forwarded)
+   * - G23
+     - The layout of the RTL of release 1.2 (run R18) left 8 clock tree pins
+       at up to 84.2 ps at SS against 75 ps: the far loads of a table bank's
+       root buffer, which drives 16 leaf buffers over about 8 by 9 um of
+       wire.
+     - medium
+     - The ECO gives every clock buffer with more than 8 loads and a load
+       above 70 ps a twin of the same cell, driven from the same net,
+       beside the farther half of its loads.
+     - clock report of the final database at SS, TT and FF
+     - passes in run R19 (worst tree pin 62.6 ps at SS)

@@ -35,6 +35,8 @@ R14  b224d9a   4      sign-off   +15.7           0               +2.3           
 R15  see note  4      sign-off   +7.8            0               +6.5           0         0    10,212           68,387
 R16  cd9a203   4      sign-off   +7.8            0               +6.5           0         0    10,212           68,387
 R17  cd9a203   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
+R18  a5c7dbb   4      sign-off   +25.5           0               +3.5           0         0    9,968            65,227
+R19  f1455e8   4      sign-off   +10.8           0               +7.2           0         0    10,035           66,145
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -106,6 +108,16 @@ stage, and R16's hold ECO gave R15's. R16's row is that of its hold ECO,
 R17's that of release 1.0.1. Both are in the record Release 1.1.1:
 repeatable build, with the probes of the mirroring step.
 
+R18 is ``make final`` in a fresh clone with an empty build folder at
+a5c7dbb, the RTL of release 1.2, at eight threads, followed by ``make
+signoff``; its sign-off passed, but the clock report failed the tree pin
+slew, and its hold ECO was stopped. R19 is a fresh clone at f1455e8 whose
+build folder took R18's files through the route stage, which its stages
+kept, and which ran the ECO with the twin clock buffers, the final stage,
+``make signoff`` and the hold ECO of release 1.2. R18's row gives
+sign-off's figures of its final database, R19's those of its hold ECO's.
+Both are in the record Release 1.2: four faults at the ports mended.
+
 Records, by title:
 
 * First placement of the full design: P6.
@@ -120,3 +132,4 @@ Records, by title:
 * Closing runs: R5, the ECO trial E1, R6 to R13, the global-route trials G1 and G2, and releases 1.0 and 1.0.1.
 * Release 1.1: hold ECO: the endpoints under +6 ps of release 1.0.1, the ECO of run R15 and its sign-off, run R14, and trial H1.
 * Release 1.1.1: repeatable build: where R14 parted from R13, the probes of the mirroring step, the fix, the checksum manifests, the hold ECO on R14's layout, the DRT-1231 stops, and runs R16 and R17.
+* Release 1.2: four faults at the ports mended: the faults and their cases in the testbench, runs R18 and R19, the twin clock buffers of the ECO, and the hold ECO of release 1.2.

@@ -4,34 +4,34 @@ nel,bench_latency_spread,0
 nel,bench_lost_events,0
 nel,bench_records_per_cycle,0.9571
 nel,bench_seq_gaps,0
-nel,cell_area_um2,10148.5
+nel,cell_area_um2,9971.09
 nel,core_area_um2,31593.1
 nel,die_area_um2,33592.3
 nel,excepted_endpoints,512
 nel,exceptions,10
-nel,hold_slack_ns,0.003337
+nel,hold_slack_ns,0.003501
 nel,max_delays_ns,1
 nel,period_ns,1
-nel,power_mw,43.9099
-nel,setup_slack_ns,0.007652
-nel,synth_cells,57893
-nel,timed_endpoints,86747
-nel,wire_length_um,549223
+nel,power_mw,43.6724
+nel,setup_slack_ns,0.009368
+nel,synth_cells,56780
+nel,timed_endpoints,86639
+nel,wire_length_um,531301
 nel_hold,bench_events_per_cycle,1
 nel_hold,bench_latency_spread,0
 nel_hold,bench_lost_events,0
 nel_hold,bench_records_per_cycle,0.9571
 nel_hold,bench_seq_gaps,0
-nel_hold,cell_area_um2,10212.5
+nel_hold,cell_area_um2,10035.2
 nel_hold,core_area_um2,31593.1
 nel_hold,die_area_um2,33592.3
 nel_hold,excepted_endpoints,512
 nel_hold,exceptions,10
-nel_hold,hold_slack_ns,0.006526
+nel_hold,hold_slack_ns,0.007161
 nel_hold,max_delays_ns,1
 nel_hold,period_ns,1
-nel_hold,power_mw,43.9512
-nel_hold,setup_slack_ns,0.007798
-nel_hold,synth_cells,57893
-nel_hold,timed_endpoints,86747
-nel_hold,wire_length_um,550037
+nel_hold,power_mw,43.7145
+nel_hold,setup_slack_ns,0.010812
+nel_hold,synth_cells,56780
+nel_hold,timed_endpoints,86639
+nel_hold,wire_length_um,532066
