@@ -175,7 +175,11 @@ then found the worst endpoint at +7.16 ps and none under +6 ps.
 ``frozen`` at 880 cells added, none removed, resized or moved, and 1,882
 nets rerouted. The manifests of release 1.2 are written from R19's build
 (``make manifest-write RELEASE=1.2 RUN=R19 ECO_RUN=R19``), and
-``make manifest-check MANIFEST=runs/manifest_1.2.txt`` passed on it.
+``make manifest-check MANIFEST=runs/manifest_1.2.txt`` passed on it. In
+R19's clone brought to 5dad1e6, which records the run, ``signoff run
+signoff/nel.toml --release`` gave SIGNOFF PASS (29 passed, ``record`` 20 of
+20) and ``signoff run signoff/nel_hold.toml --release`` SIGNOFF PASS (30
+passed, ``record`` 20 of 20).
 
 Before and after
 ----------------

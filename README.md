@@ -59,7 +59,10 @@ its hold ECO added 880 buffers and passed (SIGNOFF PASS nel_hold, 29 passed,
 18 of 18 steps; `frozen`: 880 cells added, none removed, resized or moved,
 1,882 nets rerouted; hold +7.16 ps at FF, no endpoint under +6 ps). The
 pin positions moved with the new netlist (integration notes, section Pins).
-Later commits change only documents and records.
+Later commits change only documents and records. In R19's clone brought to
+5dad1e6, which records R19, `signoff run signoff/nel.toml --release` passed
+(29 passed, `record` 20 of 20) and so did `signoff run
+signoff/nel_hold.toml --release` (30 passed, `record` 20 of 20).
 
 Releases 1.0.1 (commit 6db3304, run R13), 1.1 (commit e1f7ef9, run R15) and
 1.1.1 (commit cd9a203, runs R16 and R17) came before it and carry the four
@@ -103,7 +106,9 @@ hold-reports`) gives every margin of run R19 by mode and corner.
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/nel_hold.toml`, and `signoff/nel.toml` before the hold ECO) | met |
 
 Clock figures are from `scripts/clock_report.tcl` on R19's hold ECO
-database, extracted; the clock tree is that of the database before the hold ECO, and `make hold-signoff` compares the two (`scripts/clock_compare.py`). The figures of the specification's bench
+database, extracted. The hold ECO keeps the clock tree of the database
+before it, and `make hold-signoff` compares the two
+(`scripts/clock_compare.py`). The figures of the specification's bench
 targets come from the bench runs inside sign-off.
 
 Open items and known weaknesses:
