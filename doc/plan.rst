@@ -298,8 +298,27 @@ Record queue
 The record queue holds 8 records. In each cycle it takes at most one eviction
 or count record from MRG and then one expiry record from the scanner. An
 eviction or count record that finds the queue full is dropped and counted as
-a dropped record. The queue sets ``rq_room2`` to 1 when its registered
-occupancy is at most 4, and the scanner expires only while ``rq_room2`` is 1.
+a dropped record.
+
+Records that come faster than the packer takes them fill the queue while the
+buffer has room. With records waiting, room in the buffer and no commit
+waiting, the packer spends ``ceil(n/2) + 1`` cycles on a data message of
+``n`` = ``MAX_RECORDS`` records. A template message of ``T`` words (section
+Export ceiling) adds ``T + 1`` cycles, in which the packer takes only the
+first record of the next data message when ``n`` is 2 or more. With a template
+after every ``M`` = ``TMPL_INTERVAL_MSGS`` data messages the packer takes
+``n * M`` records in ``M * (ceil(n/2) + 1) + T + 1 - (n mod 2)`` cycles, and
+in ``1 + M + max(T, M)`` cycles when ``n`` is 1. It therefore takes fewer than
+one record a cycle when ``n`` is 1 (one in two cycles without templates, one
+in seven with 32 template words after every data message), and with templates
+wherever ``M * (floor(n/2) - 1) < T + 1 - (n mod 2)``, which holds for every
+``M`` when ``n`` is at most 3. With 32 template words after every data message
+it takes 4 records in 9 cycles at ``n`` = 4 and 12 in 13 at ``n`` = 12. The
+rate is at or above the export ceiling (section Export ceiling) at every
+setting.
+
+The queue sets ``rq_room2`` to 1 when its registered occupancy is at most 4,
+and the scanner expires only while ``rq_room2`` is 1.
 The expiry record lands one cycle after the decision, when at most two more
 records have entered (an eviction record and the expiry record of the slot
 before). It therefore meets at most 6 queued records and still fits beside an
@@ -309,7 +328,8 @@ Messages
 ~~~~~~~~
 
 The packer takes up to two records a cycle from the queue and catches up
-after a template message or a close. It writes a template message one word a
+after a template message or a close wherever records come no faster than its
+rate (section Record queue). It writes a template message one word a
 cycle from the cycle after its start, and the next data message can open
 while the template's words are still queued. A data message with ``n``
 records has this layout:
@@ -669,8 +689,8 @@ of their large parts serves a stated function:
   message boundary after a commit. Another 715 hold eleven of the counters,
   each 48 bits with a carry and a 16-bit snapshot of its high word for the
   two-word read. The twelfth, the spill high-water mark, needs only 10 bits.
-* ``u_export.u_queue`` holds eight records of 209 bits (1,672 flops), so that
-  no record is lost while the packer writes a template message.
+* ``u_export.u_queue`` holds eight records of 209 bits (1,672 flops), in which
+  records wait while the packer writes a template message or a close.
 * ``u_export.u_packer`` holds six write queue entries of 264 bits (1,584
   flops), three for each RAM, which let it take two records a cycle and write
   the held first word together with the last word at a close.

@@ -270,5 +270,61 @@ is lost is checked at the ports by the existing counter comparison, which
 holds the expiries counter (every scanner expiry) to the number of expiry
 records exported in the saturate, buffer-full, ring and reset runs.
 
+Bursts faster than the packer
+-----------------------------
+
+Two probes ran on the RTL of commit a5c7dbb, which commit cecbb18 keeps. They
+are not part of the testbench or of sign-off, and their sources are not kept.
+
+The first drives ``nel_packer`` alone, with 8 records always in the queue,
+every write granted and the buffer kept near empty, and counts the records
+taken in 20,000 cycles after 2,000. It ran 1,071 settings: ``MAX_RECORDS`` 1
+to 8, 11 to 16, 24, 46 and 255, ``TMPL_WORDS`` 0, 1, 4, 5, 12, 13, 28, 29 and
+32, and ``TMPL_INTERVAL_MSGS`` 0, 1, 2, 3, 5, 8 and 16. Every count is the one
+that the cycle counts of the specification (section Record queue) give, to
+within the part of a period cut by the window's ends, and none is below the
+export ceiling of its setting.
+
+The second is a copy of the bench with one run added. From reset it sets
+``MAX_AGE`` 1, ``IDLE_TIMEOUT`` and ``ACTIVE_TIMEOUT`` 2047, ``exp_tready`` at 1
+and the settings below, then ``CTRL`` = ``ENABLE`` | ``COMMIT``. Two events
+of one subscriber fill both candidate slots. Then come six bursts of ``L``
+events of that subscriber, one a cycle and 3,000 cycles apart, each event with
+a new outside address, so that each gives one eviction record. The counters
+are read at the end.
+
+=============  ==========  ==================  ===========  ====  ===========  ==========
+MAX_RECORDS    TMPL_WORDS  TMPL_INTERVAL_MSGS  Packer rate  L     Dropped      High-water
+=============  ==========  ==================  ===========  ====  ===========  ==========
+1              0           0                   1/2          8     0 of 48      16
+1              0           0                   1/2          16    6 of 96      30
+1              0           0                   1/2          39    78 of 234    52
+1              32          1                   1/7          24    72 of 144    15
+2              32          1                   1/4          27    72 of 162    21
+4              32          1                   4/9          28    42 of 168    23
+12             32          1                   12/13        60    18 of 360    54
+4              32          5                   20/21        200   48 of 1200   178
+5              32          4                   20/21        200   48 of 1200   161
+2              0           0                   1            200   0 of 1200    300
+3              0           0                   1            200   0 of 1200    138
+4              32          6                   1            200   0 of 1200    191
+5              32          5                   1            200   0 of 1200    162
+6              32          3                   1            200   0 of 1200    182
+13             32          1                   1            200   0 of 1200    191
+4              4           3                   12/11        200   0 of 1200    139
+8              4           1                   8/7          200   0 of 1200    108
+24             32          1                   24/19        200   0 of 1200    119
+46             32          1                   23/15        200   0 of 1200    99
+=============  ==========  ==================  ===========  ====  ===========  ==========
+
+The packer rate is the specification's, in records a cycle, and the
+high-water mark is in spill words. Every burst of 16 events or more at a rate
+below one drops records while the buffer has room (a high-water mark of 178
+words at most), and no setting with a rate of one or more drops any in bursts
+of 200. A trace of the first bursts at ``MAX_RECORDS`` 12 shows why a burst of
+60 already drops: the queue swings from 2 to 8 records in each period, since
+the close and the template message take 7 cycles in which the packer takes
+one record, so it meets a full queue once a period.
+
 Not run: gate-level simulation, equivalence and the other sign-off checks,
 which need the routed layout.

@@ -31,7 +31,9 @@ at the ports mended, in `runs/`).
   message was due after every data message, because the packer took one
   32-bit template word a cycle and held every record while the next template
   was due. It now writes one 32-byte template word a cycle, and a data
-  message may open while template words are queued.
+  message may open while template words are queued, but records that come
+  faster than the packer takes them still fill the record queue first (open
+  items).
 - A commit could stay pending for as long as records came, because the
   message boundary was masked while a template was written and skipped after
   it. A boundary is now every cycle with no data message open, or with a
@@ -113,13 +115,18 @@ targets come from the bench runs inside sign-off.
 
 Open items and known weaknesses:
 
-- Records can still be lost while the spill buffer has room at loads above
-  the export ceiling with very small messages. With `MAX_RECORDS` 1 the
-  packer takes two cycles a message without templates and `T` + 2 with a
-  template after each, against two and `T` + 2 beats of the drain, so it
-  is no faster than the drain and the record queue, not the buffer, fills
-  first. This follows from the packer's cycle counts; no run measured it,
-  and the cases of the testbench are below the ceiling.
+- Records are dropped while the spill buffer has room when they come faster
+  than the packer takes them, because the 8-record queue fills first
+  (specification, section Record queue). The packer takes fewer than one
+  record a cycle at `MAX_RECORDS` 1, and when a template message follows
+  every few small data messages. In a probe in a copy of the bench, six
+  bursts of 28 eviction records at one a cycle with `MAX_RECORDS` 4,
+  `TMPL_WORDS` 32 and `TMPL_INTERVAL_MSGS` 1 lost 42 of 168 records at a
+  spill high-water mark of 23 words (record Bench, coverage and mutants,
+  section Bursts faster than the packer). No testbench run makes such
+  bursts. The requirements name only a full buffer as the cause of a drop;
+  the packer's rate is at or above the export ceiling at every setting, so
+  such bursts are also above what the export stream carries.
 - Run R19 is not a build from an empty folder: its stages through routing
   are run R18's, whose build was empty at a5c7dbb, and R19's own stages ran
   at f1455e8. The two runs were made at eight threads on one host. No second
