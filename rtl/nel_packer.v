@@ -85,6 +85,7 @@ module nel_packer (
   reg         enable_q;
   reg  [15:0] msgs_since;
   reg         msgs_reached;
+  reg         msgs_close_reaches;
   reg  [31:0] last_sec;
   reg  [31:0] sec_q;
   reg  [34:0] byte_diff;
@@ -101,9 +102,10 @@ module nel_packer (
   reg  [9:0]  tmpl_end;
   wire [255:0] tmpl_reg;
 
-  // write queues, three entries per parity
-  reg  [1:0]  even_count;
-  reg  [1:0]  odd_count;
+  // write queues, four entries per parity
+  localparam DEPTH = 4;
+  reg  [2:0]  even_count;
+  reg  [2:0]  odd_count;
   reg  [1:0]  even_head;
   reg  [1:0]  odd_head;
 
@@ -111,8 +113,8 @@ module nel_packer (
   reg         pend_vld;
   reg         pend_hold;
   reg  [9:0]  pend_end;
-  reg  [1:0]  pend_even;
-  reg  [1:0]  pend_odd;
+  reg  [2:0]  pend_even;
+  reg  [2:0]  pend_odd;
 
   // room in the buffer and in the write queues
   wire        room_one = ~spill_level[9];
@@ -123,50 +125,69 @@ module nel_packer (
                           (cfg_tmpl_words <= 6'd28) ? 3'd4 : 3'd5;
   wire [10:0] tmpl_level = {1'b0, spill_level} + {8'd0, tmpl_size};
   wire        tmpl_room = tmpl_level <= 11'd512;
+  wire        tmpl_room_close = tmpl_level <= 11'd511;
+  wire        tmpl_room_restart = tmpl_level <= 11'd510;
 
-  wire        even_full = even_count == 2'd3;
-  wire        odd_full = odd_count == 2'd3;
+  wire        even_full = even_count == DEPTH;
+  wire        odd_full = odd_count == DEPTH;
   wire        x_par = alloc_ptr[0];
-  wire        x_two = ~(x_par ? odd_count[1] : even_count[1]);
+  wire        x_two = (x_par ? odd_count : even_count) <= DEPTH - 2;
   wire        room_x = ~(x_par ? odd_full : even_full);
   wire        room_y = ~(x_par ? even_full : odd_full);
+  wire        y_two = (x_par ? even_count : odd_count) <= DEPTH - 2;
   wire        room_base = ~(base_ptr[0] ? odd_full : even_full);
   wire        close_room = (base_ptr[0] == x_par) ? x_two : (room_x & room_base);
 
   wire [8:0]  tmpl_write_ptr = tmpl_base + {6'd0, tmpl_word};
   wire        tmpl_full = tmpl_write_ptr[0] ? odd_full : even_full;
 
+  // a template word on lane 0 leaves lane 1 to the records
+  wire        tmpl_lane = tmpl_busy & ~tmpl_full;
+  wire        room_x_beside = (tmpl_write_ptr[0] == x_par) ? x_two : room_x;
+  wire        room_y_beside = (tmpl_write_ptr[0] == x_par) ? room_y : y_two;
+
   // template due
   wire        enable_rise = cfg_enable & ~enable_q;
   wire        tmpl_want = tmpl_due | cfg_applied | enable_rise | msgs_reached | time_due;
   wire        tmpl_go = tmpl_want & (cfg_tmpl_words != 6'd0);
+  wire        tmpl_go_close = (tmpl_want | msgs_close_reaches) & (cfg_tmpl_words != 6'd0);
 
   // a waiting commit holds every start until it has applied, since the builder reads the
   // active words until its last word is in the lanes
   wire        commit_hold = commit_pending & ~msg_open;
 
-  wire        tmpl_start = ~msg_open & ~tmpl_busy & ~boundary_q & tmpl_go & tmpl_room & ~commit_hold;
+  wire        tmpl_start_idle = ~msg_open & ~tmpl_busy & ~boundary_q & tmpl_go & tmpl_room & ~commit_hold;
 
   // a close goes ahead of a template word, which can wait
   wire        close_fire = msg_open & close_req & close_room & room_one;
-  wire        tmpl_enq = tmpl_busy & ~tmpl_full & ~close_fire;
+  wire        tmpl_enq = tmpl_lane & ~close_fire;
+
+  // the cycle of a close starts a due template behind it and takes the next message's
+  // first record, which writes no word, unless a commit waits for the boundary
+  wire        tmpl_start_close = close_fire & tmpl_go_close & ~tmpl_busy & tmpl_room_close & ~commit_pending;
+  wire        tmpl_start = tmpl_start_idle | tmpl_start_close;
   wire        tmpl_done = tmpl_enq & tmpl_last;
   wire [15:0] msgs_since_one = msgs_since + {15'd0, msgs_since != 16'hffff};
   wire        msgs_one_reached = msgs_since_one >= cfg_tmpl_msgs;
   wire [15:0] msgs_since_next = tmpl_start ? 16'd0 : (close_fire ? msgs_since_one : msgs_since);
+  wire [15:0] msgs_since_next_one = msgs_since_next + {15'd0, msgs_since_next != 16'hffff};
 
   // records taken this cycle
   wire        have_one = queue_count != 4'd0;
   wire        have_two = queue_count[3:1] != 3'd0;
 
-  wire        open_phase = msg_open & ~close_req & ~tmpl_enq;
+  wire        open_phase = msg_open & ~close_req;
   wire        start_phase = ~msg_open & ~boundary_q & ~tmpl_go & ~commit_hold;
+  wire        restart = close_fire & have_one & ~commit_pending &
+                        (tmpl_go_close ? (tmpl_start_close & tmpl_room_restart) : room_two);
 
-  wire        open_take_one = open_phase & have_one & room_x & room_one;
-  wire        open_take_two = open_phase & have_two & left_two & room_x & room_y & room_two;
+  wire        open_take_one = open_phase & have_one & room_one & (tmpl_lane ? room_x_beside : room_x);
+  wire        open_take_two = open_phase & ~tmpl_lane & have_two & left_two & room_x & room_y & room_two;
   wire        start_take_one = start_phase & have_one & room_one;
-  wire        start_take_two = start_phase & ~tmpl_enq & have_two & (cfg_max_records[7:1] != 7'd0) & room_y & room_two;
-  wire        take_one = open_take_one | start_take_one;
+  wire        start_take_two = start_phase & have_two & (cfg_max_records[7:1] != 7'd0) & room_two &
+                               (tmpl_lane ? room_y_beside : room_y);
+  wire        start_one = start_take_one | restart;
+  wire        take_one = open_take_one | start_one;
   wire        take_two = open_take_two | start_take_two;
 
   assign queue_take = {take_two, take_one & ~take_two};
@@ -182,53 +203,64 @@ module nel_packer (
                              message_header(msg_length, now_sec, seq_total, msg_domain)};
   wire [255:0] word_last = {96'd0, carry};
 
+  wire         beside_tmpl = tmpl_enq & open_take_one;
   wire         lane0_valid = open_take_one | close_fire | tmpl_enq;
   wire [255:0] lane0_data = close_fire ? word_first : (tmpl_enq ? tmpl_reg : word_x);
   wire [8:0]   lane0_ptr = close_fire ? base_ptr : (tmpl_enq ? tmpl_write_ptr : alloc_ptr[8:0]);
-  wire         lane1_valid = take_two | close_fire;
-  wire [255:0] lane1_data = close_fire ? word_last : word_y;
-  wire [8:0]   lane1_ptr = close_fire ? alloc_ptr[8:0] : alloc_ptr[8:0] + 9'd1;
+  wire         lane1_valid = take_two | close_fire | beside_tmpl;
+  wire [255:0] lane1_data = close_fire ? word_last : (beside_tmpl ? word_x : word_y);
+  wire [8:0]   lane1_ptr = (close_fire | beside_tmpl) ? alloc_ptr[8:0] : alloc_ptr[8:0] + 9'd1;
 
   wire         lane0_even = lane0_valid & ~lane0_ptr[0];
   wire         lane0_odd = lane0_valid & lane0_ptr[0];
   wire         lane1_even = lane1_valid & ~lane1_ptr[0];
   wire         lane1_odd = lane1_valid & lane1_ptr[0];
 
-  wire [1:0]   even_in = {1'b0, lane0_even} + {1'b0, lane1_even};
-  wire [1:0]   odd_in = {1'b0, lane0_odd} + {1'b0, lane1_odd};
-  wire [1:0]   even_count_next = even_count + even_in - {1'b0, write_grant[0]};
-  wire [1:0]   odd_count_next = odd_count + odd_in - {1'b0, write_grant[1]};
+  wire [2:0]   even_in = {2'b0, lane0_even} + {2'b0, lane1_even};
+  wire [2:0]   odd_in = {2'b0, lane0_odd} + {2'b0, lane1_odd};
+  wire [2:0]   even_count_next = even_count + even_in - {2'b0, write_grant[0]};
+  wire [2:0]   odd_count_next = odd_count + odd_in - {2'b0, write_grant[1]};
 
   // buffer words reserved this cycle
   // the sums come from registers and are only selected by the decision
   wire [1:0]   take_words = {take_two, take_one & ~take_two};
   wire [8:0]   seq_low = {1'b0, seq_total[7:0]} + {1'b0, rec_count};
   wire         seq_carry = seq_low[8];
+  wire [31:0]  seq_close = {seq_carry ? seq_upper_one : seq_total[31:8], seq_low[7:0]};
   wire [9:0]   alloc_one = alloc_ptr + 10'd1;
   wire [9:0]   alloc_two = alloc_ptr + 10'd2;
   wire [9:0]   alloc_tmpl = alloc_ptr + {7'd0, tmpl_size};
-  wire         reserve_one = close_fire | (take_one & ~take_two);
-  wire [9:0]   alloc_next = tmpl_start ? alloc_tmpl : (reserve_one ? alloc_one : (take_two ? alloc_two : alloc_ptr));
+  wire [9:0]   alloc_tmpl_one = alloc_tmpl + 10'd1;
+  wire [9:0]   alloc_tmpl_two = alloc_tmpl + 10'd2;
+  wire         reserve_two = take_two | restart;
+  wire         reserve_one = close_fire | take_one;
+  wire [9:0]   alloc_close_tmpl = restart ? alloc_tmpl_two : alloc_tmpl_one;
+  wire [9:0]   alloc_next = tmpl_start ? (close_fire ? alloc_close_tmpl : alloc_tmpl) :
+                            (reserve_two ? alloc_two : (reserve_one ? alloc_one : alloc_ptr));
 
   wire [9:0]   level_base = spill_level - {8'd0, freed_q};
   wire [9:0]   level_one = level_base + 10'd1;
   wire [9:0]   level_two = level_base + 10'd2;
   wire [9:0]   level_tmpl = level_base + {7'd0, tmpl_size};
-  wire [9:0]   level_next = tmpl_start ? level_tmpl : (reserve_one ? level_one : (take_two ? level_two : level_base));
+  wire [9:0]   level_tmpl_one = level_tmpl + 10'd1;
+  wire [9:0]   level_tmpl_two = level_tmpl + 10'd2;
+  wire [9:0]   level_close_tmpl = restart ? level_tmpl_two : level_tmpl_one;
+  wire [9:0]   level_next = tmpl_start ? (close_fire ? level_close_tmpl : level_tmpl) :
+                            (reserve_two ? level_two : (reserve_one ? level_one : level_base));
 
   wire [8:0]   count_wide = {1'b0, rec_count};
   wire [8:0]   max_wide = {1'b0, cfg_max_records};
   wire [7:0]   count_one = rec_count + 8'd1;
   wire [7:0]   count_two = rec_count + 8'd2;
-  wire [7:0]   count_next = start_take_one ? {6'd0, take_words} : (take_two ? count_two : (take_one ? count_one : rec_count));
-  wire         full_now = start_take_one ? (take_two ? (cfg_max_records == 8'd2) : (cfg_max_records == 8'd1)) :
+  wire [7:0]   count_next = start_one ? {6'd0, take_words} : (take_two ? count_two : (take_one ? count_one : rec_count));
+  wire         full_now = start_one ? (take_two ? (cfg_max_records == 8'd2) : (cfg_max_records == 8'd1)) :
                           (take_two ? (count_two == cfg_max_records) : (take_one & (count_one == cfg_max_records)));
-  wire         two_left = start_take_one ? (take_two ? (max_wide >= 9'd4) : (max_wide >= 9'd3)) :
+  wire         two_left = start_one ? (take_two ? (max_wide >= 9'd4) : (max_wide >= 9'd3)) :
                           (take_two ? (count_wide + 9'd4 <= max_wide) :
                           (take_one ? (count_wide + 9'd3 <= max_wide) : (count_wide + 9'd2 <= max_wide)));
   wire         age_hit = (cfg_max_age != 16'd0) & (age_units == cfg_max_age);
 
-  wire         msg_open_next = (msg_open & ~close_fire) | start_take_one;
+  wire         msg_open_next = (msg_open & ~close_fire) | start_one;
   wire         tmpl_busy_next = (tmpl_busy & ~tmpl_done) | tmpl_start;
 
   // every point with no data message open, or at a close, and with no template word left to read
@@ -261,17 +293,23 @@ module nel_packer (
       alloc_ptr <= alloc_next;
       spill_level <= level_next;
       freed_q <= read_freed;
-      // closes are two cycles apart at least, so this is current at every close
+      // a close in the cycle after another ends a message of one record, which cannot
+      // carry right after a carry, so this is current at every close that carries
       seq_upper_one <= seq_total[31:8] + 24'd1;
       cnt_messages <= close_fire;
       cnt_templates <= tmpl_start;
       left_two <= two_left;
 
       if (close_fire) begin
-        msg_open <= 1'b0;
-        close_req <= 1'b0;
-        rec_count <= 8'd0;
-        seq_total <= {seq_carry ? seq_upper_one : seq_total[31:8], seq_low[7:0]};
+        msg_open <= restart;
+        close_req <= restart & full_now;
+        rec_count <= restart ? count_next : 8'd0;
+        seq_total <= seq_close;
+        if (restart) begin
+          age_cycles <= 8'd1;
+          age_units <= 16'd0;
+          base_ptr <= tmpl_start ? alloc_tmpl_one[8:0] : alloc_one[8:0];
+        end
       end else if (msg_open | start_take_one) begin
         msg_open <= 1'b1;
         rec_count <= count_next;
@@ -324,7 +362,7 @@ module nel_packer (
 
   nel_clock_gate u_held_gate (
     .clk        (clk),
-    .enable     (start_take_one),
+    .enable     (start_one),
     .test_enable(test_enable),
     .gated_clk  (held_clk)
   );
@@ -343,6 +381,7 @@ module nel_packer (
       enable_q <= 1'b0;
       msgs_since <= 16'd0;
       msgs_reached <= 1'b0;
+      msgs_close_reaches <= 1'b0;
       last_sec <= 32'd0;
       sec_q <= 32'd0;
       byte_diff <= 35'd0;
@@ -352,6 +391,7 @@ module nel_packer (
       time_hold <= 3'd0;
     end else begin
       msgs_reached <= (cfg_tmpl_msgs != 16'd0) & ~tmpl_start & (close_fire ? msgs_one_reached : (msgs_since >= cfg_tmpl_msgs));
+      msgs_close_reaches <= (cfg_tmpl_msgs != 16'd0) & (msgs_since_next_one >= cfg_tmpl_msgs);
       enable_q <= cfg_enable;
       tmpl_due <= (tmpl_due | cfg_applied | enable_rise) & ~tmpl_start;
       // seconds since the last template, in byte steps over three cycles
@@ -390,8 +430,8 @@ module nel_packer (
       tmpl_word <= 3'd0;
       tmpl_group <= 3'd1;
       tmpl_left <= tmpl_size - 3'd1;
-      tmpl_base <= alloc_ptr[8:0];
-      tmpl_end <= alloc_tmpl;
+      tmpl_base <= close_fire ? alloc_one[8:0] : alloc_ptr[8:0];
+      tmpl_end <= close_fire ? alloc_tmpl_one : alloc_tmpl;
     end else if (tmpl_enq) begin
       if (tmpl_last) begin
         tmpl_busy <= 1'b0;
@@ -407,7 +447,7 @@ module nel_packer (
   end
 
   wire [15:0]  tmpl_length = {8'd0, cfg_tmpl_words, 2'b00} + 16'd16;
-  wire [127:0] tmpl_header = message_header(tmpl_length, now_sec, seq_total, cfg_obs_domain);
+  wire [127:0] tmpl_header = message_header(tmpl_length, now_sec, close_fire ? seq_close : seq_total, cfg_obs_domain);
   wire         tmpl_load = tmpl_start | (tmpl_enq & ~tmpl_last);
 
   genvar lane;
@@ -442,29 +482,22 @@ module nel_packer (
   endgenerate
 
   // write queues
-  function [1:0] step3;
-    input [1:0] index;
-    begin
-      step3 = (index == 2'd2) ? 2'd0 : index + 2'd1;
-    end
-  endfunction
+  wire [1:0] even_tail = even_head + even_count[1:0];
+  wire [1:0] odd_tail = odd_head + odd_count[1:0];
 
-  wire [1:0] even_tail = (even_count == 2'd0) ? even_head : ((even_count == 2'd1) ? step3(even_head) : step3(step3(even_head)));
-  wire [1:0] odd_tail = (odd_count == 2'd0) ? odd_head : ((odd_count == 2'd1) ? step3(odd_head) : step3(step3(odd_head)));
-
-  wire [1535:0] slot_data;
-  wire [47:0]   slot_row;
+  wire [512*DEPTH-1:0] slot_data;
+  wire [16*DEPTH-1:0]  slot_row;
 
   genvar slot;
   generate
-    for (slot = 0; slot < 6; slot = slot + 1) begin : g_write_slot
-      wire        odd = slot >= 3;
-      wire [1:0]  entry = (slot % 3 == 2) ? 2'd2 : ((slot % 3 == 1) ? 2'd1 : 2'd0);
+    for (slot = 0; slot < 2 * DEPTH; slot = slot + 1) begin : g_write_slot
+      wire        odd = slot >= DEPTH;
+      wire [1:0]  entry = slot % DEPTH;
       wire        lane0_here = odd ? lane0_odd : lane0_even;
       wire        lane1_here = odd ? lane1_odd : lane1_even;
       wire [1:0]  tail = odd ? odd_tail : even_tail;
       wire        load0 = lane0_here & (tail == entry);
-      wire        load1 = lane1_here & ((lane0_here ? step3(tail) : tail) == entry);
+      wire        load1 = lane1_here & ((lane0_here ? tail + 2'd1 : tail) == entry);
       wire        slot_clk;
       reg  [255:0] data;
       reg  [7:0]  row;
@@ -491,26 +524,26 @@ module nel_packer (
     end
   endgenerate
 
-  assign write_valid = {odd_count != 2'd0, even_count != 2'd0};
+  assign write_valid = {odd_count != 3'd0, even_count != 3'd0};
   assign write_data[255:0] = slot_data[256*even_head +: 256];
-  assign write_data[511:256] = slot_data[768 + 256*odd_head +: 256];
+  assign write_data[511:256] = slot_data[256*DEPTH + 256*odd_head +: 256];
   assign write_row[7:0] = slot_row[8*even_head +: 8];
-  assign write_row[15:8] = slot_row[24 + 8*odd_head +: 8];
+  assign write_row[15:8] = slot_row[8*DEPTH + 8*odd_head +: 8];
 
   always @(posedge clk) begin
     if (rst) begin
-      even_count <= 2'd0;
-      odd_count <= 2'd0;
+      even_count <= 3'd0;
+      odd_count <= 3'd0;
       even_head <= 2'd0;
       odd_head <= 2'd0;
     end else begin
       even_count <= even_count_next;
       odd_count <= odd_count_next;
       if (write_grant[0]) begin
-        even_head <= step3(even_head);
+        even_head <= even_head + 2'd1;
       end
       if (write_grant[1]) begin
-        odd_head <= step3(odd_head);
+        odd_head <= odd_head + 2'd1;
       end
     end
   end
@@ -524,8 +557,8 @@ module nel_packer (
       pend_vld <= 1'b0;
       pend_hold <= 1'b0;
       pend_end <= 10'd0;
-      pend_even <= 2'd0;
-      pend_odd <= 2'd0;
+      pend_even <= 3'd0;
+      pend_odd <= 3'd0;
       commit_ptr <= 10'd0;
     end else if (close_fire) begin
       pend_vld <= 1'b1;
@@ -542,15 +575,15 @@ module nel_packer (
       pend_even <= even_count_next;
       pend_odd <= odd_count_next;
     end else if (pend_vld & ~pend_hold) begin
-      if ((pend_even == 2'd0) & (pend_odd == 2'd0)) begin
+      if ((pend_even == 3'd0) & (pend_odd == 3'd0)) begin
         pend_vld <= 1'b0;
         commit_ptr <= pend_end;
       end
-      if (pend_even != 2'd0) begin
-        pend_even <= pend_even - {1'b0, write_grant[0]};
+      if (pend_even != 3'd0) begin
+        pend_even <= pend_even - {2'b0, write_grant[0]};
       end
-      if (pend_odd != 2'd0) begin
-        pend_odd <= pend_odd - {1'b0, write_grant[1]};
+      if (pend_odd != 3'd0) begin
+        pend_odd <= pend_odd - {2'b0, write_grant[1]};
       end
     end
   end

@@ -1933,6 +1933,84 @@ module nel_tb;
     check_counters_consistent(what);
   endtask
 
+  // eviction records at one a cycle in bursts that the spill buffer can hold, so none may be
+  // dropped whatever the packer's rate
+  task automatic test_burst_records(int max_records, int template_words, int interval, int length, string what);
+    logic [63:0] r;
+    logic [31:0] status;
+    logic [47:0] dropped;
+    logic [47:0] high_water;
+    int sent;
+
+    // settings
+    start_up(64'h0000_3C00_0000_0000, 64'd4096);
+    write_template(template_words, 8'h06);
+    ring_write(A_TMPL_MSGS, 32'(interval));
+    ring_write(A_TMPL_SEC, 32'd0);
+    ring_write(A_MAX_RECORDS, 32'(max_records));
+    ring_write(A_MAX_AGE, 32'd1);
+    ring_write(A_IDLE_TIMEOUT, 32'd2047);
+    ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
+    ring_write(A_CTRL, 32'h4);
+    status = 32'h2;
+    for (int k = 0; k < 200 && status[1]; k++) begin
+      ring_read(A_STATUS, status);
+    end
+    if (status[1]) begin
+      fail($sformatf("%s: commit still pending, STATUS %h", what, status));
+    end
+
+    // nothing has reached the packer yet, so the new settings apply as STATUS[1] clears
+    if (commit_waiting) begin
+      commit_seen();
+    end
+    ring_write(A_CTRL, 32'h1);
+
+    // a write is answered before it reaches the core, and the read behind it is answered only
+    // after, so the first event is logged
+    ring_expect(A_CTRL, 32'h1, what);
+
+    // two bindings of one subscriber fill both candidate slots
+    r = prng();
+    @(posedge clk);
+    gen_kind = GEN_LIST;
+    time_running = 1'b1;
+    drive_mode = DRIVE_GEN;
+    gen_list.push_back(make_event(2'b01, r[15:0], r[47:16], 16'd3000, 32'h64600000, 16'd0));
+    wait (gen_list.size() == 0);
+    core_cycles(3);
+    gen_list.push_back(make_event(2'b01, r[15:0], r[47:16], 16'd3000, 32'h64600001, 16'd1));
+    wait (gen_list.size() == 0);
+    sent = 2;
+
+    // bursts, each event with a new outside address closing one entry. every wait ends in the
+    // cycle that drives the last event, so 3,001 edges leave 3,000 cycles without events
+    for (int burst = 0; burst < 4; burst++) begin
+      core_cycles(3001);
+      for (int k = 0; k < length; k++) begin
+        gen_list.push_back(make_event(2'b01, r[15:0], r[47:16], 16'd3000, 32'h64600000 + 32'(sent), 16'(sent)));
+        sent++;
+      end
+      wait (gen_list.size() == 0);
+    end
+    drive_mode = DRIVE_IDLE;
+
+    // results
+    wait_stream_quiet(300, 20000);
+    read_counter(C_DROPPED, dropped);
+    read_counter(C_HIGH_WATER, high_water);
+    $display("%s: %0d of %0d eviction records exported, dropped %0d, spill high-water %0d words", what,
+             eviction_records, 4 * length, dropped, high_water);
+    if (dropped != 0 || high_water >= 48'd512) begin
+      fail($sformatf("%s: %0d of %0d records dropped, spill high-water %0d words", what, dropped, 4 * length,
+                     high_water));
+    end
+    if (eviction_records != 4 * length) begin
+      fail($sformatf("%s: %0d of %0d eviction records exported", what, eviction_records, 4 * length));
+    end
+    check_counters_consistent(what);
+  endtask
+
   task automatic test_commit_in_flow();
     logic [31:0] status;
     int answered;
@@ -2706,6 +2784,8 @@ module nel_tb;
         test_buffer_full();
         test_drops_below_ceiling(32, 198, 20, 40, "templates of 32 words");
         test_drops_below_ceiling(4, 300, 1, 7, "templates of 4 words");
+        test_burst_records(1, 0, 0, 158, "bursts of 158 single-record messages");
+        test_burst_records(4, 32, 2, 138, "bursts of 138 with templates of 32 words");
       end
       "ring": begin
         deadline_ns = 8.0e5;
