@@ -63,6 +63,7 @@ module nel_packer (
   // data message state
   reg         msg_open;
   reg         close_req;
+  reg         close_q;
   reg         boundary_q;
   reg  [7:0]  rec_count;
   reg  [8:0]  base_ptr;
@@ -178,7 +179,9 @@ module nel_packer (
 
   wire        open_phase = msg_open & ~close_req;
   wire        start_phase = ~msg_open & ~boundary_q & ~tmpl_go & ~commit_hold;
-  wire        restart = close_fire & have_one & ~commit_pending &
+  // a close right behind another leaves the next cycle to a waiting template word,
+  // which one-record messages would otherwise hold off for as long as records come
+  wire        restart = close_fire & have_one & ~commit_pending & ~(close_q & tmpl_busy) &
                         (tmpl_go_close ? (tmpl_start_close & tmpl_room_restart) : room_two);
 
   wire        open_take_one = open_phase & have_one & room_one & (tmpl_lane ? room_x_beside : room_x);
@@ -275,6 +278,7 @@ module nel_packer (
     if (rst) begin
       msg_open <= 1'b0;
       close_req <= 1'b0;
+      close_q <= 1'b0;
       boundary_q <= 1'b1;
       rec_count <= 8'd0;
       base_ptr <= 9'd0;
@@ -290,6 +294,7 @@ module nel_packer (
       left_two <= 1'b0;
     end else begin
       boundary_q <= ~msg_open_next & ~tmpl_busy_next & ~((close_point | tmpl_done) & (have_one | tmpl_go));
+      close_q <= close_fire;
       alloc_ptr <= alloc_next;
       spill_level <= level_next;
       freed_q <= read_freed;
