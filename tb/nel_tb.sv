@@ -1933,11 +1933,25 @@ module nel_tb;
     check_counters_consistent(what);
   endtask
 
-  // eviction records at one a cycle in bursts that the spill buffer can hold, so none may be
-  // dropped whatever the packer's rate
-  task automatic test_burst_records(int max_records, int template_words, int interval, int length, string what);
-    logic [63:0] r;
+  // commit, then poll until STATUS[1] clears
+  task automatic commit_settings(logic [31:0] control, string what);
     logic [31:0] status;
+    ring_write(A_CTRL, control);
+    status = 32'h2;
+    for (int k = 0; k < 200 && status[1]; k++) begin
+      ring_read(A_STATUS, status);
+    end
+    if (status[1]) begin
+      fail($sformatf("%s: commit still pending, STATUS %h", what, status));
+    end
+  endtask
+
+  // eviction records at one a cycle in bursts that the spill buffer can hold, so none may be
+  // dropped whatever the packer's rate. each commit of the unchanged settings during a burst holds
+  // the next message until it applies, and the packer must then catch up
+  task automatic test_burst_records(int max_records, int template_words, int interval, int length, int commits,
+                                    string what);
+    logic [63:0] r;
     logic [47:0] dropped;
     logic [47:0] high_water;
     int sent;
@@ -1951,14 +1965,7 @@ module nel_tb;
     ring_write(A_MAX_AGE, 32'd1);
     ring_write(A_IDLE_TIMEOUT, 32'd2047);
     ring_write(A_ACTIVE_TIMEOUT, 32'd2047);
-    ring_write(A_CTRL, 32'h4);
-    status = 32'h2;
-    for (int k = 0; k < 200 && status[1]; k++) begin
-      ring_read(A_STATUS, status);
-    end
-    if (status[1]) begin
-      fail($sformatf("%s: commit still pending, STATUS %h", what, status));
-    end
+    commit_settings(32'h4, what);
 
     // nothing has reached the packer yet, so the new settings apply as STATUS[1] clears
     if (commit_waiting) begin
@@ -1990,6 +1997,9 @@ module nel_tb;
       for (int k = 0; k < length; k++) begin
         gen_list.push_back(make_event(2'b01, r[15:0], r[47:16], 16'd3000, 32'h64600000 + 32'(sent), 16'(sent)));
         sent++;
+      end
+      repeat (commits) begin
+        commit_settings(32'h5, what);
       end
       wait (gen_list.size() == 0);
     end
@@ -2784,8 +2794,14 @@ module nel_tb;
         test_buffer_full();
         test_drops_below_ceiling(32, 198, 20, 40, "templates of 32 words");
         test_drops_below_ceiling(4, 300, 1, 7, "templates of 4 words");
-        test_burst_records(1, 0, 0, 158, "bursts of 158 single-record messages");
-        test_burst_records(4, 32, 2, 138, "bursts of 138 with templates of 32 words");
+        test_burst_records(1, 0, 0, 158, 0, "bursts of 158 single-record messages");
+        test_burst_records(4, 32, 2, 138, 0, "bursts of 138 with templates of 32 words");
+        // a template after every message of 4 records slows the packer to 4 records in 7 cycles,
+        // so records wait while template words are written. bursts of 16 queue at most 5 of 8
+        test_burst_records(4, 32, 1, 16, 0, "bursts of 16 with a template after every message");
+        // ten commits about 115 cycles apart, each leaving a record or two queued. the packer must
+        // take two records a cycle to clear them before the next commit, or the queue overflows
+        test_burst_records(16, 32, 0, 1200, 10, "bursts of 1200 with 10 commits each");
       end
       "ring": begin
         deadline_ns = 8.0e5;
