@@ -19,16 +19,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(NEL_ECO_SPEF)
 }
 
-# This session reads hold up to 1.6 ps above sign-off on the ring input ports, whose budgets
-# mix both corners' clock latency here, and never above it on register paths. A round is
-# therefore accepted only above that floor. The router routes every net again in each round
-# (see eco.tcl), and on run R5's database hold at FF came out at 0.84 ps after a repair to
-# 2 ps, 1.16 ps lost to the new wires; the margin is the floor plus that loss, rounded up.
+# This session reads hold above sign-off on the input ports, whose budgets mix both corners'
+# clock latency here, and never above it on register paths: by 1.6 ps on the ring ports and by
+# 2.55 ps on ev_i_data[37] in run R20. A round is therefore accepted only above that floor. On
+# run R5's database hold at FF came out at 0.84 ps after a repair to 2 ps, 1.16 ps lost to the
+# new wires; the margin is the floor plus that loss, rounded up.
 # A net that repair_design splits keeps its old parasitics until the next extraction, and the
 # next round mends what that hid.
 set eco_setup_margin 5
-set eco_hold_floor 1.6
-set eco_hold_margin 3
+set eco_hold_floor 3
+set eco_hold_margin 4.5
 
 proc say {line} {
   puts $line
@@ -41,9 +41,13 @@ proc say {line} {
 # specification's 75 ps tree pin slew once routed (84.2 ps at SS in run R18, from a root buffer
 # of a table bank with 16 loads). Such a buffer gets a twin beside the farther half of its
 # loads, driven from the same net, so that no clock level is added. The aim leaves 5 ps for the
-# new wires, which this session does not see until the next extraction.
+# new wires, which this session does not see until the next extraction. Register clock pins have
+# their own aim, since sign-off holds them to 60 ps at TT: in run R20 a leaf buffer with 8 loads,
+# two of them 20 um away, left 69.8 ps at SS and 66.1 ps at TT on those two. SS reads about 6%
+# above TT there, so 58 ps at SS keeps TT under 55 ps before the new wires.
 set eco_clock_slew_aim 70
-set eco_clock_fanout 8
+set eco_register_clock_slew_aim 58
+set eco_clock_fanout 4
 
 proc slow_clock_drivers {} {
   set drivers {}
@@ -58,10 +62,17 @@ proc slow_clock_drivers {} {
       continue
     }
     set worst 0
+    set slow 0
     foreach pin $loads {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set worst [expr {max($worst, $slew)}]
+      set register [expr {[get_property $pin lib_pin_name] eq "CLK" &&
+                          ![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]}]
+      if {$slew > $::eco_clock_slew_aim || ($register && $slew > $::eco_register_clock_slew_aim)} {
+        set slow 1
+      }
     }
-    if {$worst > $::eco_clock_slew_aim} {
+    if {$slow} {
       lappend drivers [list [sta::sta_to_db_inst $cell] $worst]
     }
   }
