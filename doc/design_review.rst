@@ -148,18 +148,20 @@ and says "not run" until then.
        record queue although the buffer had room, and the lost records were
        not counted.
      - high
-     - The queue is 8 deep and the packer takes two records a cycle, so
-       records wait while it writes a template message and it catches up
-       where records come no faster than its rate. Every lost record is
-       counted in dropped records.
+     - The queue is 8 deep and every lost record is counted in dropped
+       records. The packer writes template words on one lane beside the
+       records of an open message, and the cycle of a close takes the next
+       message's first record, so it takes at least one record a cycle
+       wherever that needs at most two spill writes a cycle (``T <= M *
+       (n-1)``, specification, section Record queue).
      - saturate with templates (``+test=saturate +templates``), messages,
-       and buffer_full for a template after every data message (G19)
-     - passes; with a template after every data message records were still
-       lost until G19. Bursts faster than the packer's rate (specification,
-       section Record queue) still drop records while the buffer has room:
-       42 of 168 at ``MAX_RECORDS`` 4 with 32 template words after every
-       data message (record Bench, coverage and mutants, section Bursts
-       faster than the packer); no testbench run makes such bursts
+       and buffer_full for a template after every data message (G19) and for
+       bursts of eviction records at one a cycle at ``MAX_RECORDS`` 1
+       without templates and at ``MAX_RECORDS`` 4 with 32 template words
+       after every second data message
+     - passes; where ``T > M * (n-1)`` bursts faster than the packer still
+       drop records while the buffer has room, and no testbench run makes
+       such bursts
    * - S4
      - A slot can be closed and reopened more than once within one tick, so
        side, index and first-seen tick in a ticket did not identify one record.

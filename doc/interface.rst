@@ -259,9 +259,12 @@ resource, or states that their order is free.
        a slot ahead of its expiry record. The scanner expires only when the
        queue has room for both, and an expiry record is not lost.
    * - An eviction or count record and a full queue
-     - The record is dropped and counted in dropped records. The queue can
-       fill while the spill buffer has room, when records come faster than
-       the packer takes them (specification, section Record queue).
+     - The record is dropped and counted in dropped records. Records at one
+       a cycle fill the queue only once the spill buffer is full, except
+       where a template of ``T`` words after every ``M`` data messages of
+       ``n`` records gives ``T > M * (n-1)``. There records that come faster
+       than the packer takes them can fill the queue while the buffer has
+       room (specification, section Record queue).
    * - A spill write and a spill read on one RAM in one cycle
      - The writer goes first when the record queue holds two or more records
        or a close or template message is pending, otherwise the reader. The

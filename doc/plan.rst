@@ -300,22 +300,28 @@ or count record from MRG and then one expiry record from the scanner. An
 eviction or count record that finds the queue full is dropped and counted as
 a dropped record.
 
-Records that come faster than the packer takes them fill the queue while the
-buffer has room. With records waiting, room in the buffer and no commit
-waiting, the packer spends ``ceil(n/2) + 1`` cycles on a data message of
-``n`` = ``MAX_RECORDS`` records. A template message of ``T`` words (section
-Export ceiling) adds ``T + 1`` cycles, in which the packer takes only the
-first record of the next data message when ``n`` is 2 or more. With a template
-after every ``M`` = ``TMPL_INTERVAL_MSGS`` data messages the packer takes
-``n * M`` records in ``M * (ceil(n/2) + 1) + T + 1 - (n mod 2)`` cycles, and
-in ``1 + M + max(T, M)`` cycles when ``n`` is 1. It therefore takes fewer than
-one record a cycle when ``n`` is 1 (one in two cycles without templates, one
-in seven with 32 template words after every data message), and with templates
-wherever ``M * (floor(n/2) - 1) < T + 1 - (n mod 2)``, which holds for every
-``M`` when ``n`` is at most 3. With 32 template words after every data message
-it takes 4 records in 9 cycles at ``n`` = 4 and 12 in 13 at ``n`` = 12. The
-rate is at or above the export ceiling (section Export ceiling) at every
-setting.
+The packer takes up to two records a cycle and writes up to two words a cycle,
+one on each of two lanes, into write queues of four words for each RAM. With
+records waiting, room in the buffer and no commit waiting, it spends
+``floor(n/2) + 1`` cycles on a data message of ``n`` = ``MAX_RECORDS``
+records, since the cycle of a close also takes the first record of the next
+message, which writes no word. A template word takes one lane in a cycle
+without a close, and the open data message takes one record on the other.
+
+With a template of ``T`` words (section Export ceiling) after every ``M`` =
+``TMPL_INTERVAL_MSGS`` data messages, one record a cycle needs ``(n+1)/n +
+T/(n*M)`` spill writes a cycle. Where ``T <= M * (n-1)`` that is at most two,
+which the two RAMs take while the writer goes first, and the packer takes at
+least one record a cycle. Records at one a cycle then go into the buffer, and
+the queue fills only once the buffer is full. Where ``T > M * (n-1)``, that
+is at ``MAX_RECORDS`` 1 with a template interval and where a long template
+follows every one or two small data messages, the packer takes fewer than
+one record a cycle, and records that come faster than it takes them fill the
+queue while the buffer has room. At ``MAX_RECORDS`` 1 with a template after
+every data message it takes 2 records in 5 cycles with ``T`` = 1 and 1 in 7
+with ``T`` = 5, and at ``MAX_RECORDS`` 4 with 32 template words after every
+data message 4 in 7. The packer's rate is at or above the export ceiling
+(section Export ceiling) at every setting.
 
 The queue sets ``rq_room2`` to 1 when its registered occupancy is at most 4,
 and the scanner expires only while ``rq_room2`` is 1.
@@ -327,11 +333,15 @@ eviction record of its own cycle, so expiry records are not lost.
 Messages
 ~~~~~~~~
 
-The packer takes up to two records a cycle from the queue and catches up
-after a template message or a close wherever records come no faster than its
-rate (section Record queue). It writes a template message one word a
-cycle from the cycle after its start, and the next data message can open
-while the template's words are still queued. A data message with ``n``
+The packer takes up to two records a cycle from the queue (section Record
+queue). A template message that is due at a close starts in the cycle of the
+close, behind the closed message, and the next data message opens in the same
+cycle behind the template. Otherwise a due template starts in a cycle with no
+data message open. The packer writes a template message one word a cycle
+from the cycle after its start, and the next data message can open while the
+template's words are still queued. A close in the cycle after another close
+takes no record while a template word waits, so that the template is not held
+back by a run of one-record messages. A data message with ``n``
 records has this layout:
 
 ==================  ==========================================================
@@ -599,12 +609,12 @@ to the placed count.
 Area account
 ^^^^^^^^^^^^
 
-The final netlist of run R19 (commit f1455e8) holds 65,265 standard cells
-with 9,971.1 um2 of cell area, of which 13,351 are flops and 258 are clock
+The final netlist of run R21 (commit 0ba7b84) holds 68,950 standard cells
+with 10,496.2 um2 of cell area, of which 13,884 are flops and 267 are clock
 gates. These counts leave out the ten macros and the 4,834 taps and end caps,
 as sign-off does, while the depth table above counts taps in. Against the
 estimate of about 50,000 placed instances with about 7,000 flops, the block
-is 31% over in cells and 91% over in flops, and its cell area is 2.2 times
+is 38% over in cells and 98% over in flops, and its cell area is 2.3 times
 the early estimate of 4,530 um2.
 
 Flops and clock gates are counted with the unit whose hierarchical name they
@@ -616,68 +626,68 @@ feeds only output ports with the unit whose registers drive it. A cell that
 feeds several units is counted as shared. The table is written by
 ``scripts/area_account.py`` from the final netlist.
 
-.. generated by scripts/area_account.py from the final netlist of run R19
+.. generated by scripts/area_account.py from the final netlist of run R21
 
 ================================  ======  ======  ===========  ======  ==============  ============  ==========
 Unit                              Cells   Flops   Clock gates  Logic   Repair buffers  Hold buffers  Area (um2)
 ================================  ======  ======  ===========  ======  ==============  ============  ==========
-``u_control (shared)``            9       0       0            0       9               0             1.1
+``u_control (shared)``            6       0       0            0       6               0             0.7
 ``u_control.u_core_reset_sync``   3       2       0            1       0               0             0.8
-``u_control.u_handshake``         2,069   138     0            1,711   219             1             265.6
-``u_control.u_node``              630     128     0            397     72              33            92.6
-``u_control.u_regs``              7,712   3,084   87           3,934   426             181           1,517.8
+``u_control.u_handshake``         2,069   138     0            1,702   229             0             266.7
+``u_control.u_node``              639     128     0            400     79              32            93.8
+``u_control.u_regs``              7,993   3,084   113          3,948   567             281           1,543.0
 ``u_control.u_ring_reset``        5       2       0            2       1               0             0.9
-``u_export (shared)``             171     0       0            77      94              0             20.9
-``u_export.u_drain``              9,789   1,655   0            7,292   839             3             1,378.7
-``u_export.u_packer``             15,333  2,442   48           11,576  1,197           70            2,113.5
-``u_export.u_queue``              5,953   1,686   61           3,435   713             58            1,052.6
-``u_export.u_spill`` (+2 macros)  5,550   560     0            3,308   579             1,103         604.2
-``u_forward``                     3,882   850     4            2,679   293             56            617.1
-``u_hash``                        504     95      0            389     18              2             71.6
-``u_ingress``                     837     193     0            178     248             218           132.9
-``u_merge``                       1,353   417     11           622     235             68            246.2
-``u_passthru``                    3,312   1,128   32           1,313   681             158           577.7
-``u_reset_sync``                  39      2       0            3       34              0             4.4
-``u_scanner``                     1,823   405     9            1,182   212             15            283.6
-``u_table`` (+8 macros)           1,989   564     6            635     706             78            324.6
-(shared between units)            888     0       0            118     383             387           92.6
-clock tree                        2,498                                                              512.6
-port buffer                       660                                                                48.1
+``u_export (shared)``             245     0       0            100     145             0             28.0
+``u_export.u_drain``              9,834   1,655   0            7,384   793             2             1,386.3
+``u_export.u_packer``             17,887  2,975   60           13,034  1,742           76            2,516.3
+``u_export.u_queue``              5,832   1,686   32           3,434   624             56            1,034.6
+``u_export.u_spill`` (+2 macros)  6,471   560     0            3,846   546             1,519         687.9
+``u_forward``                     3,722   850     4            2,597   217             54            601.5
+``u_hash``                        493     95      0            386     12              0             70.4
+``u_ingress``                     687     193     0            168     186             140           120.1
+``u_merge``                       1,317   417     8            625     197             70            240.6
+``u_passthru``                    3,438   1,128   33           1,298   808             171           595.5
+``u_reset_sync``                  52      2       0            3       47              0             5.7
+``u_scanner``                     1,734   405     9            1,068   234             18            274.2
+``u_table`` (+8 macros)           2,109   564     8            630     792             115           331.8
+(shared between units)            862     0       0            137     365             360           88.5
+clock tree                        2,633                                                              549.2
+port buffer                       663                                                                48.3
 tie                               256                                                                11.2
-total                             65,265  13,351  258          38,852  6,959           2,431         9,971.1
+total                             68,950  13,884  267          40,763  7,590           2,894         10,496.2
 ================================  ======  ======  ===========  ======  ==============  ============  ==========
 
 The clock tree row holds the trunk, the leaf trees that CTS builds below it,
 its dummy loads, the delay buffers that balance it and the macro clock
 buffers. The port buffers stand between each port and its register.
 
-Each flow stage adds cells, counted in the stage databases of run R19:
+Each flow stage adds cells, counted in the stage databases of run R21:
 
-.. generated by scripts/stage_cells.tcl from the stage databases of run R19, do not edit
+.. generated by scripts/stage_cells.tcl from the stage databases of run R21, do not edit
 
 ===========  ==========  =====  ======  ====  ===  ===========  ======  ======
 Cells after  Clock tree  Hold   Repair  Port  Tie  Scan enable  Logic   Cells
 ===========  ==========  =====  ======  ====  ===  ===========  ======  ======
-floorplan    0           0      0       0     264  0            56,778  57,042
-placement    0           0      6,700   660   256  0            52,309  59,925
-clock tree   2,648       0      6,842   660   256  0            52,309  62,715
-routing      2,648       2,313  6,897   660   256  0            52,309  65,083
-ECO          2,650       2,431  6,959   660   256  0            52,309  65,265
-final        2,650       2,431  6,959   660   256  0            52,309  65,265
+floorplan    0           0      0       0     264  0            59,608  59,872
+placement    0           0      7,183   663   256  0            54,755  62,857
+clock tree   2,791       0      7,325   663   256  0            54,755  65,790
+routing      2,791       2,644  7,511   663   256  0            54,755  68,620
+ECO          2,792       2,894  7,590   663   256  0            54,755  68,950
+final        2,792       2,894  7,590   663   256  0            54,755  68,950
 ===========  ==========  =====  ======  ====  ===  ===========  ======  ======
 
 ==========  ==========  ======  ======  ====  ===  ===========  ======  ======
 Added by    Clock tree  Hold    Repair  Port  Tie  Scan enable  Logic   Cells
 ==========  ==========  ======  ======  ====  ===  ===========  ======  ======
-placement   0           0       +6,700  +660  -8   0            -4,469  +2,883
-clock tree  +2,648      0       +142    0     0    0            0       +2,790
-routing     0           +2,313  +55     0     0    0            0       +2,368
-ECO         +2          +118    +62     0     0    0            0       +182
+placement   0           0       +7,183  +663  -8   0            -4,853  +2,985
+clock tree  +2,791      0       +142    0     0    0            0       +2,933
+routing     0           +2,644  +186    0     0    0            0       +2,830
+ECO         +1          +250    +79     0     0    0            0       +330
 final       0           0       0       0     0    0            0       0
 ==========  ==========  ======  ======  ====  ===  ===========  ======  ======
 
-Of the 2,431 hold buffers, 1,103 are counted with ``u_export.u_spill``. The
-hold ECO of the release adds 880 more. Run R4 placed 5,610, most of them in front of scan
+Of the 2,894 hold buffers, 1,519 are counted with ``u_export.u_spill``. The
+hold ECO of release 1.2 added 880 more. Run R4 placed 5,610, most of them in front of scan
 inputs, before the flow ordered the scan chains by leaf clock net after the
 clock tree and left hold repair to the global route and the ECO.
 
@@ -690,10 +700,12 @@ of their large parts serves a stated function:
   each 48 bits with a carry and a 16-bit snapshot of its high word for the
   two-word read. The twelfth, the spill high-water mark, needs only 10 bits.
 * ``u_export.u_queue`` holds eight records of 209 bits (1,672 flops), in which
-  records wait while the packer writes a template message or a close.
-* ``u_export.u_packer`` holds six write queue entries of 264 bits (1,584
-  flops), three for each RAM, which let it take two records a cycle and write
-  the held first word together with the last word at a close.
+  records wait while the packer writes template words beside them or a RAM
+  is busy.
+* ``u_export.u_packer`` holds eight write queue entries of 264 bits (2,112
+  flops), four for each RAM, which let it take two records a cycle, write
+  the held first word together with the last word at a close, and write
+  template words beside record words that fall on the same RAM.
 * ``u_export.u_drain`` holds four 256-bit beats next to the RAMs, which cover
   the reads still in the RAM pipeline, the 256-bit output registers at the
   east edge and the 256-bit skid buffer, the only logic that ``exp_tready``
@@ -702,17 +714,16 @@ of their large parts serves a stated function:
 Corrected from these figures, the planned size at ``FWD_DEPTH`` = 4 is:
 
 ================================  ==============  ==================
-Figure                            Estimate        Run R19
+Figure                            Estimate        Run R21
 ================================  ==============  ==================
-flops                             about 7,000     13,351
-synthesized cells                                 56,780
-placed cells before clock tree                    59,925
-clock tree cells                                  2,650
-hold buffers                                      2,431
-slew buffers after placement                      259
-placed cells, final               about 50,000    65,265
-placed cells with taps            about 50,000    70,099
-cell area                         4,530 um2       9,971 um2
+flops                             about 7,000     13,884
+synthesized cells                                 59,610
+placed cells before clock tree                    62,857
+clock tree cells                                  2,792
+hold buffers                                      2,894
+placed cells, final               about 50,000    68,950
+placed cells with taps            about 50,000    73,784
+cell area                         4,530 um2       10,496 um2
 ================================  ==============  ==================
 
 Outline
