@@ -37,6 +37,81 @@ set hold_margin [expr {$hold_target + 1.2 + 0.3}]
 set setup_margin 5.0
 set_clock_uncertainty -hold [expr {8 + 1.6}] [get_clocks ring_clk]
 
+# Port budgets. The constraints count each input port's budget from the register whose clock
+# arrival lies nearest the clock's mean (at_mean_arrival). Sign-off and make hold-count read the
+# constraints one corner a session after the extraction, so at FF their register lies at the FF
+# mean. This session chose its register before the extraction was read and with both corners
+# loaded, and at FF that register's arrival can lie above the mean: the port endpoints then read
+# hold here above sign-off by as much (run R21: +3.22 ps at FF after its hold ECO, 52 port
+# endpoints a mode under the target). The offset is measured here, after the extraction, and
+# added to the hold uncertainty at the clock pins of every register that captures from an input
+# port, with 0.5 ps more for sign-off's own register, which lies near the mean but not on it.
+set port_spare 0.5
+proc reference_offset_ps {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set reference {}
+  foreach key [array names ::clock_arrival::chosen "$name,*"] {
+    lappend reference $::clock_arrival::chosen($key)
+  }
+  if {[llength $reference] != 1} {
+    error "hold_repair: [llength $reference] reference registers for the port budgets of $name"
+  }
+  set at [::clock_arrival::at_vertex [lindex [[lindex $reference 0] vertices] 0] rise 1]
+  if {![dict exists $at $name fast] || ![dict exists $means fast]} {
+    error "hold_repair: no fast-corner arrival for $name at its reference register or its mean"
+  }
+  set offset [expr {([dict get $at $name fast] - [dict get $means fast]) * 1e12}]
+  if {abs($offset) > 50} {
+    error "hold_repair: reference offset of $name reads $offset ps, not a figure in ps"
+  }
+  return $offset
+}
+set port_offset 0.0
+foreach clock {clk ring_clk} {
+  set offset [reference_offset_ps $clock]
+  say "hold_eco: port budgets of $clock count from a register [format %+.2f $offset] ps off the FF mean in this session"
+  set port_offset [expr {max($port_offset, $offset)}]
+}
+set port_extra [expr {$port_offset + $port_spare}]
+set session_uncertainty [dict create clk 8.0 ring_clk [expr {8 + 1.6}]]
+set port_ends [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+  -slack_max [expr {$hold_margin + $port_extra + 20}] -group_path_count 200000 -endpoint_path_count 1]
+set capture_pins [dict create clk {} ring_clk {}]
+set probe {}
+foreach end $port_ends {
+  set pin [[$end path] pin]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set clock [sta::get_name [$end target_clk]]
+  if {![dict exists $capture_pins $clock]} {
+    error "hold_repair: port endpoint [get_full_name $pin] is captured by $clock"
+  }
+  foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $clock_pin is_register_clock]} {
+      dict lappend capture_pins $clock $clock_pin
+    }
+  }
+  if {$probe eq ""} {
+    set probe [list $pin [expr {[$end slack] * 1e12}]]
+  }
+}
+if {$probe eq ""} {
+  error "hold_repair: no register captures from an input port"
+}
+dict for {clock clock_pins} $capture_pins {
+  if {[llength $clock_pins]} {
+    set_clock_uncertainty -hold [expr {[dict get $session_uncertainty $clock] + $port_extra}] $clock_pins
+  }
+  say "hold_eco: [llength [lsort -unique $clock_pins]] registers on $clock capture from input ports, [format %.2f $port_extra] ps more hold uncertainty at their clock pins"
+}
+# the uncertainty takes effect: the first endpoint's slack falls by the figure added
+lassign $probe pin before
+set after [expr {[[lindex [find_timing_paths -path_delay min -from [all_inputs -no_clocks] -to $pin] 0] slack] * 1e12}]
+if {abs($before - $after - $port_extra) > 0.05} {
+  error "hold_repair: hold at [get_full_name $pin] went from $before to $after ps, not $port_extra ps lower"
+}
+
 proc figures {} {
   set figures {}
   foreach {check side} {setup max hold min} {
