@@ -10,9 +10,9 @@ RAM macros). A daisy-chained register ring on its own 200 MHz clock holds the
 configuration, the template and the counters. The target is ASAP7 at long-life
 grade. The specification and the interface specification are in `doc/`.
 
-![Final layout of run R21: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_final.png)
+![Final layout of run R19: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_final.png)
 
-Final database of run R21 (release 1.3), M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
+Final database of run R19 (release 1.2 before its hold ECO), M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
 
 ![Release 1.2: the 880 hold buffers of the ECO as red squares over the cells and macros](runs/nel_hold.png)
 
@@ -20,62 +20,40 @@ The 880 hold buffers of release 1.2 (run R19) in red over the cell rows (green) 
 
 ## Status
 
-The hand-off is **release 1.3**, commit 0ba7b84: the packer mended so that
-eviction records at one a cycle go into the spill buffer wherever that needs
-at most two spill writes a cycle, laid out again by runs R20 and R21. Sign-off of `signoff/nel.toml` passed
-on run R21's database of `make final`. The hold ECO of R21 missed the
-flow's own target (52 port endpoints a mode under +6 ps at FF, worst
-+3.22 ps), so `make hold-signoff` stopped at `make hold-count` and
-`signoff/nel_hold.toml` was not run on release 1.3 (open items). The
-story is in the record Release 1.3: records at one a cycle taken into the
-spill buffer, in `runs/`.
+The hand-off is **release 1.2**, commit f1455e8, run R19: the last layout
+that was finished and signed off, `signoff/nel.toml` on the database of
+`make final` and `signoff/nel_hold.toml` on the hold ECO's (record
+Release 1.2: four faults at the ports mended, in `runs/`). Release 1.2
+drops eviction records at legal settings while the spill buffer has room
+(open items).
 
-- Records were dropped with room in the spill buffer at settings where one
-  record a cycle needs at most two spill writes a cycle, because the packer
-  took no record in the cycle of a close and held the records of an open
-  message while a template word was written. The cycle of a close now takes
-  the next message's first record, a template due at a close starts in that
-  cycle, records are taken on the free lane beside template words, and the
-  write queues hold four words per RAM. A close in the cycle after another
-  close leaves the next cycle to a waiting template word. Where a template
-  of `T` words follows every `M` messages of `n` records with
-  `T > M(n-1)`, records can still fill the record queue first (open items).
-- `+test=buffer_full` now sends bursts of eviction records at one a cycle
-  at `MAX_RECORDS` 1 without templates and at `MAX_RECORDS` 4 with 32
-  template words after every second message, and requires no drop. It
-  fails on the RTL of release 1.2 (288 of 632 and 160 of 552 records
-  dropped) and passes on release 1.3. Two more burst cases hold records
-  queued beside template words and after commits.
+The RTL of release 1.3 mends that fault, but it is not laid out and signed
+off. The cycle of a close now takes the next message's first record, a
+template due at a close starts in that cycle, records are taken on the free
+lane beside template words, and the write queues hold four words per RAM. A
+close in the cycle after another close leaves the next cycle to a waiting
+template word. `+test=buffer_full` sends bursts of eviction records at one a
+cycle at `MAX_RECORDS` 1 without templates and at `MAX_RECORDS` 4 with 32
+template words after every second message, and requires no drop. It fails
+on the RTL of release 1.2 (288 of 632 and 160 of 552 records dropped) and
+passes on the mended RTL. Runs R20 and R21 laid that RTL out, and neither
+finished: R21's hold ECO left port endpoints under the flow's +6 ps target,
+and R21 took R20's build through routing (record Release 1.3: records at one
+a cycle taken into the spill buffer). The hold ECO now measures how far its
+own session reads the port budgets from sign-off's and aims the port
+endpoints at what sign-off reads.
 
-Run R20 is `make final` in a fresh clone at 652b193 with an empty build
-folder at eight threads, followed by `make signoff` and the hold ECO. Its
-sign-off failed two checks: two register clock pins of one pass-through leaf
-buffer reached 66.1 ps at TT against sign-off's 60 ps, and hold was -0.49 ps
-at FF on `ev_i_data[37]`; its hold ECO left 45 port endpoints a mode under
-+6 ps. The ECO now gives a twin to a clock buffer with more than 4 loads
-whose register clock pins exceed 58 ps at SS, and accepts a round only at
-hold of 3 ps or more in its session. Run R21 took R20's build through the
-route stage (those stages kept their files, since their inputs had not
-changed) and ran the ECO, the final stage, `make signoff` and the hold ECO
-at 0ba7b84 (`make hold-signoff hold-picture SIGNOFF_ARGS=--record`).
-R21's `make signoff` passed (SIGNOFF PASS nel, 28 passed, 18 of 18 steps;
-setup +16.6 ps at SS, hold +1.1 ps at FF, register clock pins 47.3 ps at SS).
-`signoff run --release` was not run on release 1.3.
-The pin positions moved with the new netlist (integration notes, section
-Pins). Later commits change only documents and records.
+Releases 1.0.1 (commit 6db3304, run R13), 1.1 (commit e1f7ef9, run R15) and
+1.1.1 (commit cd9a203, runs R16 and R17) came before release 1.2.
+`runs/manifest_1.0.1.txt` and `runs/manifest_1.1.txt` hold the SHA-256 sums
+of their builds, which commit cd9a203 rebuilds, and `make manifest-check
+MANIFEST=runs/manifest_1.1.txt` compares a build of that commit with them.
+The diagnostic scripts of the mirroring study (`scripts/repeat/`) were run
+at cd9a203 on run R13's databases. `runs/manifest_1.2.txt` and
+`runs/manifest_1.2_hold.txt` hold the sums of run R19's build and hold ECO,
+which commit f1455e8 builds.
 
-Releases 1.0.1 (commit 6db3304, run R13), 1.1 (commit e1f7ef9, run R15),
-1.1.1 (commit cd9a203, runs R16 and R17) and 1.2 (commit f1455e8, run R19)
-came before it. `runs/manifest_1.0.1.txt` and `runs/manifest_1.1.txt` hold
-the SHA-256 sums of their builds, which commit cd9a203 rebuilds, and
-`make manifest-check MANIFEST=runs/manifest_1.1.txt` compares a build of
-that commit with them. The diagnostic scripts of the mirroring study
-(`scripts/repeat/`) were run at cd9a203 on run R13's databases.
-`runs/manifest_1.2.txt` and `runs/manifest_1.2_hold.txt` hold the sums of
-run R19's build and hold ECO, which commit f1455e8 builds.
-
-The table below was not brought up to date for release 1.3. It gives each
-target of the specification with run R19's figure
+The table gives each target of the specification with run R19's figure
 (release 1.2 with its hold ECO). `runs/margin.rst` (written by `make
 hold-reports`) gives every margin of run R19 by mode and corner.
 
@@ -114,14 +92,13 @@ targets come from the bench runs inside sign-off.
 
 Open items and known weaknesses:
 
-- Release 1.3 has no signed-off hold ECO. Run R21's hold ECO left 52 port
-  input endpoints a mode under the flow's +6 ps target at FF (worst
-  +3.22 ps on the event and time-base inputs), so `make hold-signoff` and
-  `signoff run signoff/nel_hold.toml` were not run; R20's hold ECO missed
-  the same target with 45. The table, the integration notes outside
-  section Pins and `runs/margin.rst` still give release 1.2's figures.
-- Run R21 is not a build from an empty folder: its stages through routing
-  are run R20's, whose build was empty at 652b193.
+- Release 1.2, the hand-off, drops eviction records while the spill
+  buffer has room. With bursts of eviction records at one a cycle, it lost
+  432 of 948 records at `MAX_RECORDS` 1 without templates and 240 of 828 at
+  `MAX_RECORDS` 4 with 32 template words after every second message, at
+  spill high-water marks of 172 and 80 of 512 words (record Release 1.3:
+  records at one a cycle taken into the spill buffer, section Bursts at the
+  ports). The mended RTL is not laid out and signed off.
 
 - Where a template of `T` buffer words follows every `M` data messages of
   `n` records with `T > M(n-1)` (`MAX_RECORDS` 1 with a template interval,
