@@ -22,16 +22,16 @@ nel_hold,bench_latency_spread,0
 nel_hold,bench_lost_events,0
 nel_hold,bench_records_per_cycle,0.9571
 nel_hold,bench_seq_gaps,0
-nel_hold,cell_area_um2,10035.2
+nel_hold,cell_area_um2,10555.2
 nel_hold,core_area_um2,31593.1
 nel_hold,die_area_um2,33592.3
 nel_hold,excepted_endpoints,512
 nel_hold,exceptions,10
-nel_hold,hold_slack_ns,0.007161
+nel_hold,hold_slack_ns,0.007773
 nel_hold,max_delays_ns,1
 nel_hold,period_ns,1
-nel_hold,power_mw,43.7145
-nel_hold,setup_slack_ns,0.010812
-nel_hold,synth_cells,56780
-nel_hold,timed_endpoints,86639
-nel_hold,wire_length_um,532066
+nel_hold,power_mw,44.3188
+nel_hold,setup_slack_ns,0.015975
+nel_hold,synth_cells,59610
+nel_hold,timed_endpoints,89864
+nel_hold,wire_length_um,579286
