@@ -4,7 +4,7 @@
 
 MANIFEST_BUILD ?= $(BUILD)
 MANIFEST_HOLD_BUILD ?= build/hold/build/nel
-HOLD_RELEASES := 1.1 1.2
+HOLD_RELEASES := 1.1 1.2 1.3
 MANIFEST_SCRIPT := python3 scripts/manifest.py
 
 .PHONY: manifest-write manifest-check manifest-selftest

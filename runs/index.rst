@@ -37,6 +37,9 @@ R16  cd9a203   4      sign-off   +7.8            0               +6.5           
 R17  cd9a203   4      sign-off   +7.7            0               +3.3           0         0    10,148           67,509
 R18  a5c7dbb   4      sign-off   +25.5           0               +3.5           0         0    9,968            65,227
 R19  f1455e8   4      sign-off   +10.8           0               +7.2           0         0    10,035           66,145
+R20  652b193   4      routing    +18.3           0               -4.5           0         0    --               --
+R21  0ba7b84   4      sign-off   +16.6           0               +1.1           0         0    10,496           68,950
+R22  f65aa2c   4      sign-off   +16.0           0               +7.8           0         0    10,555           69,759
 ===  ========  =====  =========  ==============  ==============  =============  ========  ===  ===============  ================
 
 P6a and P6b ran on RTL that was still being written and are kept only for the
@@ -118,6 +121,21 @@ kept, and which ran the ECO with the twin clock buffers, the final stage,
 sign-off's figures of its final database, R19's those of its hold ECO's.
 Both are in the record Release 1.2: four faults at the ports mended.
 
+
+R20 is ``make final`` in a fresh clone with an empty build folder at
+652b193, the RTL of release 1.3, at eight threads, followed by ``make
+signoff``; its row gives the ECO's reading of the routed database. Its
+sign-off failed the register clock pin slew at TT and hold at FF. R21 is a
+fresh clone at 0ba7b84 whose build folder took R20's files through the route
+stage and which ran the ECO with the twin rule for register clock pins, the
+final stage, ``make signoff`` and the hold ECO. Its row is sign-off's of its
+final database, counted like R19's without taps and end caps; its hold
+ECO missed the flow's own target. R22 is ``make final`` in a fresh clone
+with an empty build folder at f65aa2c, followed by ``make signoff``, the
+hold ECO and ``make hold-signoff``; its row is sign-off's of the hold ECO's
+database, and it is the run of release 1.3. The three runs are in the record
+Release 1.3: records at one a cycle taken into the spill buffer.
+
 Records, by title:
 
 * First placement of the full design: P6.
@@ -133,3 +151,4 @@ Records, by title:
 * Release 1.1: hold ECO: the endpoints under +6 ps of release 1.0.1, the ECO of run R15 and its sign-off, run R14, and trial H1.
 * Release 1.1.1: repeatable build: where R14 parted from R13, the probes of the mirroring step, the fix, the checksum manifests, the hold ECO on R14's layout, the DRT-1231 stops, and runs R16 and R17.
 * Release 1.2: four faults at the ports mended: the faults and their cases in the testbench, runs R18 and R19, the twin clock buffers of the ECO, and the hold ECO of release 1.2.
+* Release 1.3: records at one a cycle taken into the spill buffer: the packer fault and its mend, the packer probe, the bursts at the ports, runs R20 and R21, and run R22 with the port offset of the hold ECO.

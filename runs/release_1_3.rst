@@ -3,7 +3,7 @@ Release 1.3: records at one a cycle taken into the spill buffer
 
 Release 1.3 mends the packer, which dropped eviction records with room in the
 spill buffer at settings where the two spill RAMs could take one record a
-cycle, and lays the block out again from an empty build folder (run R20).
+cycle, and lays the block out again from an empty build folder (run R22).
 
 Fault and cause
 ---------------
@@ -127,3 +127,52 @@ the register clock pin aim and the 3 ps floor::
 DRT-1231 on two unchanged flops, and then left 52 port endpoints a mode
 under +6 ps at FF (worst +3.22 ps), so ``make hold-count`` failed and the
 hold sign-off was not run. ``signoff run --release`` was not run.
+
+Run R22
+-------
+
+The hold ECO's session reads the constraints before the extraction and with
+both corners loaded, so the register from which it counts the port budgets
+(``at_mean_arrival``) is not the one that sign-off and ``make hold-count``
+take, one corner a session after the extraction, nearest the FF mean. R21's
+ECO aimed the port endpoints at +7.5 ps in its own session and left them at
++3.22 ps. Commit f65aa2c measures that register's offset from the FF mean in
+the repair session and adds the larger offset and 0.5 ps to the hold
+uncertainty at the clock pins of the registers that capture from input
+ports::
+
+  hold_eco: port budgets of clk count from a register +6.16 ps off the FF mean in this session
+  hold_eco: port budgets of ring_clk count from a register +1.60 ps off the FF mean in this session
+  hold_eco: 199 registers on clk capture from input ports, 6.66 ps more hold uncertainty at their clock pins
+  hold_eco: 37 registers on ring_clk capture from input ports, 6.66 ps more hold uncertainty at their clock pins
+  hold_eco: 809 hold buffers added, 1617 nets to route again (0 had wires)
+
+The check of the mechanism was first run on R22's clock tree database with
+estimated wires, where the offset of ``clk`` read +15.01 ps and the probe
+endpoint's slack fell by exactly the figure added.
+
+R22 is ``make final`` in a fresh clone at f65aa2c with an empty build folder
+at eight threads (route 3,891 s, ECO 1,799 s, hold ECO 3,641 s), then ``make
+signoff SIGNOFF_ARGS=--record`` and ``make hold-signoff hold-picture
+SIGNOFF_ARGS=--record``. Its ECO gave R20's and R21's lines (setup +18.28 ps
+and hold -4.45 ps as routed, the same twin, setup +8.03 ps and hold +4.19 ps
+after round 1), and sign-off of ``signoff/nel.toml`` gave R21's figures
+(SIGNOFF PASS nel, 28 passed). The hold ECO routed in its second attempt
+after DRT-1231 on ``u_export.u_packer.g_write_slot[1].data[149]_reg/SE``, an
+unchanged flop. ``signoff run --release`` then passed in the same clone at
+ee29990 for ``signoff/nel.toml`` (29 passed, record 20 of 20) and at d70cf7b
+for ``signoff/nel_hold.toml``. Those commits add only records.
+
+=====================================  ==================  ==================
+``make hold-count``, worst at FF       R21 hold ECO        R22 hold ECO
+=====================================  ==================  ==================
+worst endpoint                         +3.22 ps            +7.77 ps
+endpoints under +6 ps, each mode       52                  0
+hold buffers                           --                  809
+=====================================  ==================  ==================
+
+Before the hold ECO, R22's database had 225 endpoints a mode under +6 ps at
+FF (81 at ports), worst +1.05 ps. After it the port endpoints read +8.9 ps
+or more, about 1.4 ps above the repair's aim, so the measured offset
+overstates the difference from sign-off by about that much. Its cause was
+not measured.

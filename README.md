@@ -10,81 +10,106 @@ RAM macros). A daisy-chained register ring on its own 200 MHz clock holds the
 configuration, the template and the counters. The target is ASAP7 at long-life
 grade. The specification and the interface specification are in `doc/`.
 
-![Final layout of run R19: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_final.png)
+![Final layout of run R22: regfile rows on the north and south edges, spill RAMs on the south edge east of the spine, M2 to M7 wiring](runs/nel_final.png)
 
-Final database of run R19 (release 1.2 before its hold ECO), M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
+Final database of run R22 (release 1.3 before its hold ECO), M2 to M7 with M8, M9 and the cell fill left out (the regular vertical lines are the M7 power straps), drawn by `make picture-final`.
 
-![Release 1.2: the 880 hold buffers of the ECO as red squares over the cells and macros](runs/nel_hold.png)
+![Release 1.3: the 809 hold buffers of the ECO as red squares over the cells and macros](runs/nel_hold.png)
 
-The 880 hold buffers of release 1.2 (run R19) in red over the cell rows (green) and the ten macros (hatched), drawn by `make hold-picture`.
+The 809 hold buffers of release 1.3 (run R22) in red over the cell rows (green) and the ten macros (hatched), drawn by `make hold-picture`.
 
 ## Status
 
-The hand-off is **release 1.2**, commit f1455e8, run R19: the last layout
-that was finished and signed off, `signoff/nel.toml` on the database of
-`make final` and `signoff/nel_hold.toml` on the hold ECO's (record
-Release 1.2: four faults at the ports mended, in `runs/`). Release 1.2
-drops eviction records at legal settings while the spill buffer has room
-(open items).
+The hand-off is **release 1.3**, commit f65aa2c, run R22: the packer mended
+so that eviction records at one a cycle go into the spill buffer wherever
+that needs at most two spill writes a cycle, laid out from an empty build
+folder at that commit and given the hold ECO. Sign-off passed with
+`--release` for both configurations, `signoff/nel.toml` on the database of
+`make final` and `signoff/nel_hold.toml` on the hold ECO's, and `make
+hold-count` finds no endpoint under +6 ps in any mode at any corner (record
+Release 1.3: records at one a cycle taken into the spill buffer, in
+`runs/`).
 
-The RTL of release 1.3 mends that fault, but it is not laid out and signed
-off. The cycle of a close now takes the next message's first record, a
-template due at a close starts in that cycle, records are taken on the free
-lane beside template words, and the write queues hold four words per RAM. A
-close in the cycle after another close leaves the next cycle to a waiting
-template word. `+test=buffer_full` sends bursts of eviction records at one a
-cycle at `MAX_RECORDS` 1 without templates and at `MAX_RECORDS` 4 with 32
-template words after every second message, and requires no drop. It fails
-on the RTL of release 1.2 (288 of 632 and 160 of 552 records dropped) and
-passes on the mended RTL. Runs R20 and R21 laid that RTL out, and neither
-finished: R21's hold ECO left port endpoints under the flow's +6 ps target,
-and R21 took R20's build through routing (record Release 1.3: records at one
-a cycle taken into the spill buffer). The hold ECO now measures how far its
-own session reads the port budgets from sign-off's and aims the port
-endpoints at what sign-off reads.
+- Records were dropped with room in the spill buffer at settings where one
+  record a cycle needs at most two spill writes a cycle, because the packer
+  took no record in the cycle of a close and held the records of an open
+  message while a template word was written. The cycle of a close now takes
+  the next message's first record, a template due at a close starts in that
+  cycle, records are taken on the free lane beside template words, and the
+  write queues hold four words per RAM. A close in the cycle after another
+  close leaves the next cycle to a waiting template word. Where a template
+  of `T` words follows every `M` messages of `n` records with
+  `T > M(n-1)`, records can still fill the record queue first (open items).
+- `+test=buffer_full` sends bursts of eviction records at one a cycle at
+  `MAX_RECORDS` 1 without templates and at `MAX_RECORDS` 4 with 32 template
+  words after every second message, and requires no drop. It fails on the
+  RTL of release 1.2 (288 of 632 and 160 of 552 records dropped) and passes
+  on release 1.3. Two more burst cases hold records queued beside template
+  words and after commits.
+- The hold ECO's session reads the port budgets from a register chosen
+  before the extraction is read and with both corners loaded, while
+  sign-off and `make hold-count` take the register nearest the mean arrival
+  at FF. The ECO now measures that register's offset from the FF mean
+  (+6.16 ps on `clk` and +1.60 ps on `ring_clk` in R22) and adds the larger
+  offset and 0.5 ps to the hold uncertainty at the clock pins of the
+  registers that capture from input ports. Without it, run R21 left 52 port
+  endpoints a mode under +6 ps.
 
-Releases 1.0.1 (commit 6db3304, run R13), 1.1 (commit e1f7ef9, run R15) and
-1.1.1 (commit cd9a203, runs R16 and R17) came before release 1.2.
-`runs/manifest_1.0.1.txt` and `runs/manifest_1.1.txt` hold the SHA-256 sums
-of their builds, which commit cd9a203 rebuilds, and `make manifest-check
-MANIFEST=runs/manifest_1.1.txt` compares a build of that commit with them.
-The diagnostic scripts of the mirroring study (`scripts/repeat/`) were run
-at cd9a203 on run R13's databases. `runs/manifest_1.2.txt` and
-`runs/manifest_1.2_hold.txt` hold the sums of run R19's build and hold ECO,
-which commit f1455e8 builds.
+Run R22 is `make final` in a fresh clone at f65aa2c with an empty build
+folder at eight threads, then `make signoff SIGNOFF_ARGS=--record` and
+`make hold-signoff hold-picture SIGNOFF_ARGS=--record`. After each record
+was committed, `signoff run --release` passed in the same clone, at ee29990
+for `signoff/nel.toml` (SIGNOFF PASS nel, 29 passed) and at d70cf7b for
+`signoff/nel_hold.toml`. Those commits and the later ones change only
+records and documents, so the flow's inputs are those of f65aa2c. The
+stages up to the hold ECO repeated runs R20 and R21 (the same ECO lines and
+sign-off figures). The hold ECO added 809 buffers and routed in its second
+attempt after DRT-1231 on an unchanged flop. The pin positions are those of
+the integration notes, section Pins.
 
-The table gives each target of the specification with run R19's figure
-(release 1.2 with its hold ECO). `runs/margin.rst` (written by `make
-hold-reports`) gives every margin of run R19 by mode and corner.
+Releases 1.0.1 (commit 6db3304, run R13), 1.1 (commit e1f7ef9, run R15),
+1.1.1 (commit cd9a203, runs R16 and R17) and 1.2 (commit f1455e8, run R19)
+came before it. `runs/manifest_1.0.1.txt` and `runs/manifest_1.1.txt` hold
+the SHA-256 sums of their builds, which commit cd9a203 rebuilds, and `make
+manifest-check MANIFEST=runs/manifest_1.1.txt` compares a build of that
+commit with them. The diagnostic scripts of the mirroring study
+(`scripts/repeat/`) were run at cd9a203 on run R13's databases.
+`runs/manifest_1.2.txt` and `runs/manifest_1.2_hold.txt` hold the sums of
+run R19's build and hold ECO, which commit f1455e8 builds, and `runs/manifest_1.3.txt` and
+`runs/manifest_1.3_hold.txt` those of run R22, which commit f65aa2c builds.
 
-| Target (specification) | Limit | Measured (R19) | Margin |
+The table gives each target of the specification with run R22's figure
+(release 1.3 with its hold ECO). `runs/margin.rst` (written by `make
+hold-reports`) gives every margin of run R22 by mode and corner.
+
+| Target (specification) | Limit | Measured (R22) | Margin |
 |---|---|---|---|
 | Event rate, sustained | 1 event a cycle, no loss | 1.0000 events a cycle, 0 lost (bench `+test=workload`) | met |
 | Sequence numbers | gapless | 0 gaps | met |
 | Pass-through latency | fixed, at most 8 cycles | 8 cycles, spread 0 | met |
 | Export rate, saturated | at least 0.95 records a cycle | 0.9571 (bench `+test=saturate`) | +0.0071 |
-| Size | about 50,000 placed instances | 66,145 placed cells (880 of them hold buffers) | 32% over |
-| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 52.69% | met |
-| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +10.8 ps, sign-off on the final database | +10.8 ps |
+| Size | about 50,000 placed instances | 69,759 placed cells (809 of them hold buffers) | 40% over |
+| Outline | 2:1, 53% starting utilization | die 259.200 x 129.600 um, 53.98% | 0.98 points over |
+| Core clock at SS with the grade | 1.0 GHz, 30 ps uncertainty | setup +16.0 ps, sign-off (+16.6 ps before the hold ECO) | +16.0 ps |
 | Ring clock | 200 MHz, 150 ps uncertainty | met, extracted | met |
-| Hold at SS, TT and FF | 8 ps uncertainty | +7.2 ps at FF in every mode, sign-off; no endpoint under +6 ps (`make hold-count`) | +7.2 ps |
-| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 19.8 ps | met |
-| SLVT share | at most 35% of cells | 8.1% | 26.9 points |
-| Maximum transition, data | 150 ps | 0 pins over (worst 134.8 ps at SS) | 15.2 ps |
-| Clock slew at every tree pin | 75 ps | 62.6 ps at SS | 12.4 ps |
-| Clock slew at register clock pins (sign-off) | 60 ps at TT | 42.1 ps, 0 pins over | 17.9 ps |
-| Core skew | 80 ps | 41.8 ps at SS | 38.2 ps |
-| Insertion delay | 350 ps | 331.8 ps at SS | 18.2 ps |
-| Clock trunk on M6 and M7 | at least 90% | 94.1% | 4.1 points |
-| Static IR drop | 3% per rail | 1.94% (VSS), 43.7 mW (estimate: macros at their specified power) | 1.06 points |
+| Hold at SS, TT and FF | 8 ps uncertainty | +7.8 ps at FF in every mode, sign-off; no endpoint under +6 ps (`make hold-count`, worst +7.77 ps) | +7.8 ps |
+| Port budgets | events 400, time base 550, export 550, pass-through 450, ring 2,500 ps | sign-off `sdc` passes, port skew 21.7 ps at SS | met |
+| SLVT share | at most 35% of cells | 7.2% | 27.8 points |
+| Maximum transition, data | 150 ps | 0 pins over (worst 135.4 ps at SS) | 14.6 ps |
+| Clock slew at every tree pin | 75 ps | 66.9 ps at SS | 8.1 ps |
+| Clock slew at register clock pins (sign-off) | 60 ps at TT | 44.8 ps, 0 pins over | 15.2 ps |
+| Core skew | 80 ps | 47.5 ps at SS | 32.5 ps |
+| Insertion delay | 350 ps | 319.0 ps at SS | 31.0 ps |
+| Clock trunk on M6 and M7 | at least 90% | 98.3% | 8.3 points |
+| Static IR drop | 3% per rail | 2.01% (VSS), 44.3 mW (estimate: macros at their specified power) | 0.99 points |
 | Routing, DRC, LVS | clean | 0 router markers, DRC and LVS pass | met |
 | Scan | full scan, chains within one clock | 8 chains, shift simulation passes on the final netlist | met |
-| Scan capture at the 100 MHz test clock | SS, TT and FF, uncertainties as in shift | setup +733.3 ps at SS, hold +7.2 ps at FF (`capture` mode) | +7.2 ps |
+| Scan capture at the 100 MHz test clock | SS, TT and FF, uncertainties as in shift | setup +714.3 ps at SS, hold +7.8 ps at FF (`capture` mode) | +7.8 ps |
 | Reset | no control output unknown after reset | four-state Icarus run passes on the RTL and on the final netlist | met |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (`signoff/nel_hold.toml`, and `signoff/nel.toml` before the hold ECO) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release` (`signoff/nel_hold.toml`, and `signoff/nel.toml` before the hold ECO) | met |
 
-Clock figures are from `scripts/clock_report.tcl` on R19's hold ECO
+Clock figures are from `scripts/clock_report.tcl` on R22's hold ECO
 database, extracted. The hold ECO keeps the clock tree of the database
 before it, and `make hold-signoff` compares the two
 (`scripts/clock_compare.py`). The figures of the specification's bench
@@ -92,13 +117,18 @@ targets come from the bench runs inside sign-off.
 
 Open items and known weaknesses:
 
-- Release 1.2, the hand-off, drops eviction records while the spill
-  buffer has room. With bursts of eviction records at one a cycle, it lost
-  432 of 948 records at `MAX_RECORDS` 1 without templates and 240 of 828 at
-  `MAX_RECORDS` 4 with 32 template words after every second message, at
-  spill high-water marks of 172 and 80 of 512 words (record Release 1.3:
-  records at one a cycle taken into the spill buffer, section Bursts at the
-  ports). The mended RTL is not laid out and signed off.
+- The starting utilization is 53.98% against the specification's 53%,
+  because the mended packer adds cells and the die keeps its outline of
+  259.200 x 129.600 um (specification, section Area account).
+- No second build has been compared with release 1.3's manifests. Run
+  R22's stages up to the hold ECO gave the ECO lines and sign-off
+  figures of runs R20 and R21, which is the only repeat on record. One host,
+  eight threads.
+- The hold ECO's offset of the port-budget register is measured on the
+  database that it repairs and taken for every port endpoint. In R22 the
+  port endpoints came out at +8.9 ps or more (event inputs), 1.4 ps above
+  the repair's aim of +7.5 ps, so the offset overstates the difference from
+  sign-off by about that much. Its cause was not measured.
 
 - Where a template of `T` buffer words follows every `M` data messages of
   `n` records with `T > M(n-1)` (`MAX_RECORDS` 1 with a template interval,
@@ -114,11 +144,6 @@ Open items and known weaknesses:
   spill writes a cycle, more than the two RAMs take, and the bursts are
   above what the export stream carries. No testbench run makes bursts at
   such a setting.
-- Run R19 is not a build from an empty folder: its stages through routing
-  are run R18's, whose build was empty at a5c7dbb, and R19's own stages ran
-  at f1455e8. The two runs were made at eight threads on one host. No second
-  clean build has repeated release 1.2, so it has no repeat of the kind that
-  release 1.1.1 showed for release 1.0.1.
 - The mirroring step's fault is in the tool and is only kept out of reach:
   a session that changes a database and then runs a step that orders
   objects by address can part builds again. Whether the installed OpenROAD
@@ -133,32 +158,28 @@ Open items and known weaknesses:
 - The ECO's twin of a clock buffer is placed by the legaliser near the
   centroid of the loads that it takes, judged by this session's estimate of
   the slew (70 ps aim). The clock report of the extracted layout is its only
-  check. In R19 it split the roots of two table banks, and the worst tree
-  pin fell from 84.2 to 62.6 ps at SS.
-- The hold ECO routed 1,756 touched nets and the 2 nets of pins that the
-  router lost, and sign-off's `frozen` counts 1,882 nets with changed
+  check. In R22 it gave one pass-through leaf buffer a twin for 4 of its 8
+  loads, and the worst register clock pin came to 47.3 ps at SS.
+- The hold ECO routed 1,617 touched nets and the net of a pin that the
+  router lost, and sign-off's `frozen` counts 1,723 nets with changed
   wires, so the detailed router also changed some nets that the ECO did not
   touch while it repaired its markers. Sign-off's `frozen` leaves fill cells
-  out, so the 2,620 released fillers under the new buffers are held by the
+  out, so the 2,394 released fillers under the new buffers are held by the
   ECO's own filler check only.
 - The hold ECO's check of the released cells compares master, origin and
   orientation, not the placement status, so a status change alone would
   pass it.
-- Sign-off times `shift` and `capture` without the registers behind the 258
+- Sign-off times `shift` and `capture` without the registers behind the 267
   clock gates that those modes hold open; the hold count
   (`scripts/hold_count.tcl`) frees those gates and times them, and found
-  them at +7.2 ps or more in R19.
-- The insertion delay (331.8 ps in R19) meets the specification but
-  misses the flow's own aim of 330 ps.
+  them at +7.77 ps or more in R22.
 - The ECOs' detailed route stops with DRT-1231 on a pin of an unchanged
   flop whose wire the route stage cut on a gcell line across the pin's M2
   bar: a router worker beyond the line then sees the wire's end on the pin
   and none of the pin's access points (record Release 1.1.1: repeatable
-  build). In R19 the ECO stopped once
-  (`u_export.u_packer.g_write_slot[0].data[188]_reg/SE`) and the hold ECO
-  twice (`g_write_slot[4].data[187]_reg/SE`, then
-  `u_control.u_regs.template[22].active[3]_reg/D`), and the next attempt,
-  which routes the lost pins' nets again, passed each time. A fix that
+  build). In R22 the hold ECO stopped once
+  (`u_export.u_packer.g_write_slot[1].data[149]_reg/SE`), and the next
+  attempt, which routes the lost pin's net again, passed. A fix that
   reroutes every such net in the first attempt is not in the flow; its
   timing effect was never measured.
 - Timing and power of paths that touch the regfile and RAM macros are
@@ -190,13 +211,16 @@ Open items and known weaknesses:
   their functional bound and no hold check. That holds only if the pattern
   generator pulses the two clocks in separate capture cycles, as the
   integration notes require (section Scan).
-- Five mutants survive (record Release 1.2: four faults at the ports
-  mended). Three of the four older ones are equivalent and one shows only
-  when a write meets a commit's boundary in one cycle (record Bench,
-  coverage and mutants). The new one leaves the packer idle one cycle after
-  a template's last word when a record or a second template waits, which
-  changes no content, order or output value that a legal timing of the
-  commit or the template trigger cannot give.
+- Four mutants survive sign-off's draw in run R22 (numbers 13, 20, 94 and
+  103). Three are the older ones of the record Bench, coverage and mutants,
+  the falling-edge clock of a template's shadow gate, which no check sees,
+  and the equivalent test enable of a table read gate and expiry admission
+  beside an eviction. The fourth holds `tmpl_done` at 0 in the packer's
+  message boundary, which leaves the packer idle one cycle after a
+  template's last word when a record or a second template waits. It changes
+  no content, order or output value that a legal timing of the commit or
+  the template trigger cannot give (record Release 1.2: four faults at the
+  ports mended).
 
 ## Tools
 
@@ -204,9 +228,10 @@ The project needs the machine's `signoff` command (the sign-off), Yosys with
 `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python
 module, Python 3, GNU make, and the ASAP7 kit and flow platform at `$PDK_ROOT`
 and `$FLOW_HOME`. Only SIGNOFF PASS signs the block off: from `signoff run
-signoff/nel_hold.toml` for the hold ECO's database (releases 1.1, 1.1.1 and
-1.2), and from `signoff run signoff/nel.toml` for the database of `make
-final` (release 1.0.1, and release 1.2 before its hold ECO).
+signoff/nel_hold.toml` for the hold ECO's database (releases 1.1, 1.1.1,
+1.2 and 1.3), and from `signoff run signoff/nel.toml` for the database of
+`make final` (release 1.0.1, and releases 1.2 and 1.3 before their hold
+ECOs).
 
 ## Use
 
@@ -220,7 +245,7 @@ final` (release 1.0.1, and release 1.2 before its hold ECO).
 | `make model-test` | the reference model's own checks |
 | `make picture` | a picture of the placed database (`runs/nel_place.png`) |
 | `make picture-final` | the routed layout picture above, from the final database |
-| `make reports RUN=R19 COMMIT=f1455e8` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
+| `make reports RUN=R22 COMMIT=f65aa2c` | the margin table of a finished run into `runs/margin.rst`, and cells by stage, pins and area by unit under `build/nel/reports/` |
 | `make cts route eco final` | clock trunk and tree, routing, the ECO on the routed database (slew, setup and hold, and twins of slow clock buffers), filler and GDS |
 | `make views` | GDS, LEF, SPEF per corner, netlist, graded Liberty for each of `func`, `shift` and `capture` at each corner, and their SDC, into `build/nel/views/` |
 | `make views-selftest` | the view check on a copy of the views with one clock latency 5 ps high, which it must fail |
@@ -232,7 +257,7 @@ final` (release 1.0.1, and release 1.2 before its hold ECO).
 | `make hold-signoff` | `signoff run signoff/nel_hold.toml` beside the clock report and its comparison with the released database's, SLVT, scan shift, four-state and view scripts on the ECO build; fails if any fails |
 | `make hold-picture` | where the hold buffers landed (`runs/nel_hold.png`) |
 | `make hold-paths` | the worst hold paths at FF in `func` before and after the ECO, under `build/hold/build/nel/reports/` |
-| `make hold-reports RUN=R19 COMMIT=f1455e8` | the margin table of a hold ECO run into `runs/margin.rst` |
+| `make hold-reports RUN=R22 COMMIT=f65aa2c` | the margin table of a hold ECO run into `runs/margin.rst` |
 | `make manifest-check MANIFEST=runs/manifest_1.2.txt` | compares `build/nel` and `build/hold/build/nel` with a release's checksum manifests, stage by stage; fails on any difference and names the first stage that differs |
 | `make manifest-write RELEASE=...` | writes the manifests of a release from the build |
 | `make manifest-selftest` | the manifest check on a copy of the build with one cell of `4_cts.odb` mirrored, which it must fail |
