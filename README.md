@@ -61,7 +61,9 @@ folder at eight threads, then `make signoff SIGNOFF_ARGS=--record` and
 was committed, `signoff run --release` passed in the same clone, at ee29990
 for `signoff/nel.toml` (SIGNOFF PASS nel, 29 passed) and at d70cf7b for
 `signoff/nel_hold.toml`. Those commits and the later ones change only
-records and documents, so the flow's inputs are those of f65aa2c. The
+records, documents and the list of releases that have a hold manifest
+(`flow/manifest.mk`), so every input of the flow's stages is that of
+f65aa2c. The
 stages up to the hold ECO repeated runs R20 and R21 (the same ECO lines and
 sign-off figures). The hold ECO added 809 buffers and routed in its second
 attempt after DRT-1231 on an unchanged flop. The pin positions are those of
@@ -75,8 +77,9 @@ manifest-check MANIFEST=runs/manifest_1.1.txt` compares a build of that
 commit with them. The diagnostic scripts of the mirroring study
 (`scripts/repeat/`) were run at cd9a203 on run R13's databases.
 `runs/manifest_1.2.txt` and `runs/manifest_1.2_hold.txt` hold the sums of
-run R19's build and hold ECO, which commit f1455e8 builds, and `runs/manifest_1.3.txt` and
-`runs/manifest_1.3_hold.txt` those of run R22, which commit f65aa2c builds.
+run R19's build and hold ECO, which commit f1455e8 builds, and
+`runs/manifest_1.3.txt` and `runs/manifest_1.3_hold.txt` those of run R22,
+which commit f65aa2c builds.
 
 The table gives each target of the specification with run R22's figure
 (release 1.3 with its hold ECO). `runs/margin.rst` (written by `make
