@@ -161,7 +161,7 @@ after round 1), and sign-off of ``signoff/nel.toml`` gave R21's figures
 after DRT-1231 on ``u_export.u_packer.g_write_slot[1].data[149]_reg/SE``, an
 unchanged flop. ``signoff run --release`` then passed in the same clone at
 ee29990 for ``signoff/nel.toml`` (29 passed, record 20 of 20) and at d70cf7b
-for ``signoff/nel_hold.toml``. Those commits add only records.
+for ``signoff/nel_hold.toml`` (30 passed). Those commits add only records.
 
 =====================================  ==================  ==================
 ``make hold-count``, worst at FF       R21 hold ECO        R22 hold ECO

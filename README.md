@@ -60,7 +60,7 @@ folder at eight threads, then `make signoff SIGNOFF_ARGS=--record` and
 `make hold-signoff hold-picture SIGNOFF_ARGS=--record`. After each record
 was committed, `signoff run --release` passed in the same clone, at ee29990
 for `signoff/nel.toml` (SIGNOFF PASS nel, 29 passed) and at d70cf7b for
-`signoff/nel_hold.toml`. Those commits and the later ones change only
+`signoff/nel_hold.toml` (SIGNOFF PASS nel_hold, 30 passed). Those commits and the later ones change only
 records, documents and the list of releases that have a hold manifest
 (`flow/manifest.mk`), so every input of the flow's stages is that of
 f65aa2c. The
